@@ -42,12 +42,13 @@ CTS_INPUTS = flow/cts.tcl $(OPEN_SCRIPT) $(FLOW_SDC) constraints/func.sdc constr
     $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_LEAF_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
     $(CTS_BUFFER_DISTANCE) $(SETUP_MARGIN) $(HOLD_MARGIN)
 GLOBAL_ROUTE_INPUTS = flow/global_route.tcl $(OPEN_SCRIPT) $(FLOW_SDC) constraints/func.sdc constraints/bist.sdc \
-    THREADS=$(THREADS) $(FAST_LIBS) $(SIGNAL_MIN_LAYER) $(SIGNAL_MAX_LAYER) $(GRT_LAYER_ADJUSTMENTS) $(HOLD_MARGIN)
+    THREADS=$(THREADS) $(FAST_LIBS) $(SIGNAL_MIN_LAYER) $(SIGNAL_MAX_LAYER) $(GRT_LAYER_ADJUSTMENTS) $(HOLD_MARGIN) \
+    $(GRT_SLEW_MARGIN) $(GRT_CAP_MARGIN)
 DETAIL_ROUTE_INPUTS = flow/detail_route.tcl $(OPEN_SCRIPT) $(FLOW_SDC) constraints/func.sdc \
-    THREADS=$(ROUTE_THREADS) $(FAST_LIBS) $(SIGNAL_MIN_LAYER) $(SIGNAL_MAX_LAYER) $(FILL_CELLS)
+    THREADS=$(ROUTE_THREADS) $(FAST_LIBS) $(SIGNAL_MIN_LAYER) $(SIGNAL_MAX_LAYER) $(FILL_CELLS) $(RC_SPREAD)
 ECO_INPUTS = flow/eco.tcl $(OPEN_SCRIPT) $(FLOW_SDC) constraints/func.sdc \
     THREADS=$(ROUTE_THREADS) $(FAST_LIBS) $(SIGNAL_MIN_LAYER) $(SIGNAL_MAX_LAYER) $(FILL_CELLS) \
-    $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(GRT_LAYER_ADJUSTMENTS)
+    $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(GRT_LAYER_ADJUSTMENTS) $(RC_SPREAD) $(GRT_SLEW_MARGIN) $(GRT_CAP_MARGIN)
 REPORT_INPUTS = flow/report.tcl $(OPEN_SCRIPT) constraints/func.sdc $(REPORT_CORNER) \
     $(SIGNAL_MIN_LAYER) $(SIGNAL_MAX_LAYER)
 
@@ -142,15 +143,15 @@ $(FLOW_DIR)/10_eco.stamp: $(FLOW_DIR)/9_route.odb FORCE
 	@$(STAMP) $@ $< $(ECO_INPUTS)
 
 $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.stamp
-	ECO_FROM=9_route ECO_TO=10_eco ECO_MARGIN=$(ECO_SETUP_MARGIN) ECO_SCAN_GATES=0 ECO_REPAIR_DESIGN=0 \
+	ECO_FROM=9_route ECO_TO=10_eco ECO_MARGIN=$(ECO_SETUP_MARGIN) ECO_SCAN_GATES=0 ECO_REPAIR_DESIGN=1 \
 	    $(call OPENROAD,10_eco,$(ROUTE_THREADS)) flow/eco.tcl
 
 # A second round on the first round's extracted wires
 $(FLOW_DIR)/11_eco.stamp: $(FLOW_DIR)/10_eco.odb FORCE
-	@$(STAMP) $@ $< $(ECO_INPUTS) $(ECO2_SETUP_MARGIN) SCAN_GATES=1 REPAIR_DESIGN=0
+	@$(STAMP) $@ $< $(ECO_INPUTS) $(ECO2_SETUP_MARGIN) SCAN_GATES=1 REPAIR_DESIGN=1
 
 $(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/11_eco.stamp
-	ECO_FROM=10_eco ECO_TO=11_eco ECO_MARGIN=$(ECO2_SETUP_MARGIN) ECO_SCAN_GATES=1 ECO_REPAIR_DESIGN=0 \
+	ECO_FROM=10_eco ECO_TO=11_eco ECO_MARGIN=$(ECO2_SETUP_MARGIN) ECO_SCAN_GATES=1 ECO_REPAIR_DESIGN=1 \
 	    $(call OPENROAD,11_eco,$(ROUTE_THREADS)) flow/eco.tcl
 
 # Hand-off database, DEF and netlist
@@ -159,6 +160,27 @@ $(FLOW_DIR)/12_final.stamp: $(FLOW_DIR)/11_eco.odb FORCE
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/12_final.stamp
 	$(call OPENROAD,12_final) flow/final.tcl
+
+# Hand-off views: GDS, abstract, a timing model and extracted wires for each corner, netlists,
+# DEF and the constraints of each mode
+HANDOFF_DIR ?= build/handoff
+HANDOFF_SPEF_STAGE = 11_eco
+.PHONY: handoff
+handoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds flow/handoff.tcl
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/skarn_trg.gds
+	cp $(FLOW_DIR)/final.def $(HANDOFF_DIR)/skarn_trg.def
+	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/skarn_trg.v
+	cp $(FLOW_DIR)/final_pg.v $(HANDOFF_DIR)/skarn_trg_pg.v
+	for corner in slow typ fast; do \
+	    cp $(FLOW_DIR)/$(HANDOFF_SPEF_STAGE).$$corner.spef $(HANDOFF_DIR)/skarn_trg_$$corner.spef; \
+	done
+	for view in func_slow func_typ func_fast shift_slow bist_slow; do \
+	    MODE=$${view%_*} CORNER=$${view#*_} HANDOFF_DIR=$(HANDOFF_DIR) SPEF_STAGE=$(HANDOFF_SPEF_STAGE) \
+	        $(call OPENROAD,handoff_$$view,1) flow/handoff.tcl || exit 1; \
+	done
+	ls -l $(HANDOFF_DIR)
 
 # Routed timing, each mode and corner in a session of its own
 ROUTE_REPORTS = $(foreach mode,func shift bist,$(foreach corner,slow typ fast,$(REPORT_DIR)/9_route_$(mode)_$(corner).rpt))

@@ -172,6 +172,60 @@ while {$removed} {
     }
 }
 puts "cts: removed $removed_count clock buffers without loads"
+
+# A register that the tree builder hangs on an inner net sits one buffer ahead of the
+# registers around it, at the end of a branch drawn for buffers (the first full sign-off
+# run read 207.7 ps of clock slew at typ on one such pin, against 150). Give the registers
+# of each inner net a leaf buffer of their own, a copy of the net's other leaves, at their
+# centre, so that they are clocked a buffer later, like their neighbours.
+set inner_leaves 0
+foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {![is_buffer $driver] || ![string match clkbuf* [$driver getName]]} {
+        continue
+    }
+    set buffers {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match clkload* [$inst getName]]} {
+            continue
+        }
+        if {[is_buffer $inst]} {
+            lappend buffers $inst
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend registers $iterm
+        }
+    }
+    if {[llength $buffers] == 0 || [llength $registers] == 0} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $registers {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $registers]
+    set buffer [odb::dbInst_create $block [[lindex $buffers 0] getMaster] clkbuf_inner_$inner_leaves]
+    set leaf_net [odb::dbNet_create $block clknet_inner_$inner_leaves]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf_net
+    foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $leaf_net
+    }
+    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $buffer setPlacementStatus PLACED
+    puts "cts: $count registers of inner net [$net getName] on [$buffer getName]"
+    incr inner_leaves
+}
+puts "cts: $inner_leaves leaf buffers for registers on inner tree nets"
 global_connect
 
 # Time with the built tree

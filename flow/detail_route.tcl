@@ -55,5 +55,4 @@ if {$violations > 0} {
 save_checkpoint 9_route
 
 # Extract the wires for the stage reports, which time each mode and corner in a session of its own
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-write_spef $flow_dir/9_route.spef
+extract_corners 9_route

@@ -26,6 +26,20 @@ set_routing_layers -signal $::env(SIGNAL_MIN_LAYER)-$::env(SIGNAL_MAX_LAYER)
 # access, and the resizer then fails to build nets from its routes (RSZ-0074); without the
 # router loaded, its net callbacks crash on the first change.
 remove_fillers
+
+# Take out the antenna diodes before slew and fanout repair, which counts them as loads (39
+# nets over fanout in the first try). The antenna repair after the new routes puts back
+# those that the wires need.
+if {$::env(ECO_REPAIR_DESIGN)} {
+    set diodes 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+            odb::dbInst_destroy $inst
+            incr diodes
+        }
+    }
+    puts "eco: removed $diodes antenna diodes"
+}
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -38,8 +52,8 @@ global_route -congestion_iterations 50
 global_route -start_incremental
 
 # Read the extracted wires last, since taking up the wires makes every net estimated again
-read_spef -corner slow $flow_dir/$eco_from.spef
-read_spef -corner fast $flow_dir/$eco_from.spef
+read_spef -corner slow $flow_dir/$eco_from.slow.spef
+read_spef -corner fast $flow_dir/$eco_from.fast.spef
 
 # Record every cell's master and place, to find what the repair touches
 set before [dict create]
@@ -100,11 +114,11 @@ if {$::env(ECO_SCAN_GATES)} {
     puts "eco: $gates scan-in gates"
 }
 
-# Repair slew and capacitance on the extracted wires first. The flow leaves this off: on the
-# routed database it took the antenna diodes for fanout (39 nets), and its buffers, placed on
-# estimates, came out 2 to 3 ns slow once routed.
+# Repair slew, capacitance and fanout on the extracted wires first: the scan-in gates load the
+# scan enable's buffers, and the first full sign-off run found SRAM inputs over their slew
+# limit after routing
 if {$::env(ECO_REPAIR_DESIGN)} {
-    repair_design
+    repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
 }
 
 # Repair on the extracted wires; trg_data stays out of the hold repair, as at global route,
@@ -165,5 +179,4 @@ if {$antenna_nets > 0} {
 
 # Save before extraction, which drops the router's patches
 save_checkpoint $eco_to
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-write_spef $flow_dir/$eco_to.spef
+extract_corners $eco_to

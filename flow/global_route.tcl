@@ -56,7 +56,7 @@ report_wire_length -net * -global_route -summary
 # Repair setup on global route parasitics, which read about a nanosecond worse than placement's
 estimate_parasitics -global_routing
 report_worst_slack -max
-repair_design
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
 repair_timing -setup -setup_margin 0.0
 
 # Repair hold on the route's parasitics too. With both corners loaded, trg_clk takes the slow
@@ -71,6 +71,15 @@ unset_path_exceptions -hold -to [get_ports {trg_data[*]}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_grt_repair.rpt
+
+# Repair slew and capacitance again on the routes of the repaired and moved cells: the first
+# full sign-off run found 65 SRAM input pins over their slew limit, and this stage's report
+# still showed misses of up to 0.4 ns after the first pass
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_grt_slew.rpt
 
 # Repair antennas on the route estimate
 # Leave a margin on the ratio, since the detailed routes run longer than the guides

@@ -15,7 +15,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef $flow_dir/$stage.spef
+read_spef $flow_dir/$stage.$corner.spef
 
 # Summary line, then the worst endpoints and paths
 set report [open $report_dir/${stage}_${mode}_${corner}.rpt w]

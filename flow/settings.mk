@@ -89,11 +89,17 @@ export CTS_BUFFER_DISTANCE = 100
 # Repair after the tree: setup at the slow corner, hold at slow and fast
 export SETUP_MARGIN = 0.1
 export HOLD_MARGIN = 0.05
-# After routing, setup is repaired to a small margin for sign-off's own extraction
-export ECO_SETUP_MARGIN = 0.05
-# The second round repairs to the margin that sign-off's slow corner takes from its extraction:
-# 1.12 times the nominal capacitance, which cost the read-back path 0.45 ns
-export ECO2_SETUP_MARGIN = 0.5
+# At global route, slew and capacitance are repaired to this many percent under their limits,
+# for the detours that the detailed routes take around the SRAMs
+export GRT_SLEW_MARGIN = 20
+export GRT_CAP_MARGIN = 20
+# Extracted wires for each corner: the capacitance scale of sign-off's corners, whose SPEFs
+# state it in their C_UNIT (slow takes max RC, fast min RC, typical the nominal extraction)
+export RC_SPREAD = slow 1.12 typ 1 fast 0.88
+# After routing, setup is repaired on the extracted wires of each corner, to a margin for the
+# nets that the ECO's new global route lays differently
+export ECO_SETUP_MARGIN = 0.2
+export ECO2_SETUP_MARGIN = 0.2
 
 # Global routing: Metal2 carries most pin access, so it is derated most. Metal3 and Metal5
 # are the only horizontal layers in the channels between the SRAM rows, so they are derated least.
