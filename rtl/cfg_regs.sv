@@ -105,6 +105,17 @@ module cfg_regs
   select_t     select;
   logic [2:0]  index;
 
+  // One-hot picks of the indexed registers
+  logic [SH_UNITS-1:0] pick_sh_control;
+  logic [SH_UNITS-1:0] pick_sh_windows;
+  logic [SH_UNITS-1:0] pick_sh_first_time;
+  logic [SH_UNITS-1:0] pick_sh_first_channel;
+  logic [7:0]          pick_rec_terms_low;
+  logic [7:0]          pick_rec_terms_high;
+  logic [7:0]          pick_rec_duration;
+  logic [7:0]          pick_step;
+  logic [7:0]          pick_log_pointer;
+
   // Register contents
   logic [1:0]  control;
   logic [31:0] deskew_low;
@@ -233,45 +244,42 @@ module cfg_regs
     state
   };
 
-  // Select the value of an indexed register, one phase ahead of the reply
+  // Select the value of an indexed register, one phase ahead of the reply.
+  // The picks are decoded into registers with the select, because the index's own decode
+  // fanned out across the die and cost 2.5 ns of the 7.27 ns period after routing.
   always_comb begin
     indexed_value = '0;
-    case (select)
-      SELECT_SH_CONTROL: begin
-        for (int unit = 0; unit < SH_UNITS; unit++) begin
-          if (index == 3'(unit)) begin
-            indexed_value = {26'd0, sh_config[unit].enable, sh_config[unit].edge_falling, sh_config[unit].clock_channel};
-          end
-        end
+    for (int unit = 0; unit < SH_UNITS; unit++) begin
+      if (pick_sh_control[unit]) begin
+        indexed_value |= {26'd0, sh_config[unit].enable, sh_config[unit].edge_falling, sh_config[unit].clock_channel};
       end
-      SELECT_SH_WINDOWS: begin
-        for (int unit = 0; unit < SH_UNITS; unit++) begin
-          if (index == 3'(unit)) begin
-            indexed_value = {4'd0, sh_config[unit].hold_window, 4'd0, sh_config[unit].setup_window};
-          end
-        end
+      if (pick_sh_windows[unit]) begin
+        indexed_value |= {4'd0, sh_config[unit].hold_window, 4'd0, sh_config[unit].setup_window};
       end
-      SELECT_SH_FIRST_TIME: begin
-        for (int unit = 0; unit < SH_UNITS; unit++) begin
-          if (index == 3'(unit)) begin
-            indexed_value = {first_violation[unit].valid, 2'd0, first_violation[unit].time_sample};
-          end
-        end
+      if (pick_sh_first_time[unit]) begin
+        indexed_value |= {first_violation[unit].valid, 2'd0, first_violation[unit].time_sample};
       end
-      SELECT_SH_FIRST_CHANNEL: begin
-        for (int unit = 0; unit < SH_UNITS; unit++) begin
-          if (index == 3'(unit)) begin
-            indexed_value = {27'd0, first_violation[unit].hold, first_violation[unit].channel};
-          end
-        end
+      if (pick_sh_first_channel[unit]) begin
+        indexed_value |= {27'd0, first_violation[unit].hold, first_violation[unit].channel};
       end
-      SELECT_REC_TERMS_LOW: indexed_value = {8'd0, rec_config[index].terms[23:0]};
-      SELECT_REC_TERMS_HIGH: indexed_value = {8'd0, rec_config[index].terms[47:24]};
-      SELECT_REC_DURATION: indexed_value = {16'd0, rec_config[index].duration};
-      SELECT_SEQ_STEP: indexed_value = {12'd0, steps[index].source, steps[index].count};
-      SELECT_LOG_POINTER: indexed_value = {23'd0, log_wrap[index], log_pointer[8*index +: 8]};
-      default: indexed_value = '0;
-    endcase
+    end
+    for (int entry = 0; entry < 8; entry++) begin
+      if (pick_rec_terms_low[entry]) begin
+        indexed_value |= {8'd0, rec_config[entry].terms[23:0]};
+      end
+      if (pick_rec_terms_high[entry]) begin
+        indexed_value |= {8'd0, rec_config[entry].terms[47:24]};
+      end
+      if (pick_rec_duration[entry]) begin
+        indexed_value |= {16'd0, rec_config[entry].duration};
+      end
+      if (pick_step[entry]) begin
+        indexed_value |= {12'd0, steps[entry].source, steps[entry].count};
+      end
+      if (pick_log_pointer[entry]) begin
+        indexed_value |= {23'd0, log_wrap[entry], log_pointer[8*entry +: 8]};
+      end
+    end
   end
 
   // Select the read value
@@ -313,6 +321,15 @@ module cfg_regs
       command_data <= '0;
       select <= SELECT_NONE;
       index <= '0;
+      pick_sh_control <= '0;
+      pick_sh_windows <= '0;
+      pick_sh_first_time <= '0;
+      pick_sh_first_channel <= '0;
+      pick_rec_terms_low <= '0;
+      pick_rec_terms_high <= '0;
+      pick_rec_duration <= '0;
+      pick_step <= '0;
+      pick_log_pointer <= '0;
       indexed_value_q <= '0;
       reply_toggle <= 1'b0;
       reply_word <= '0;
@@ -377,6 +394,19 @@ module cfg_regs
         PHASE_DECODE: begin
           select <= address_select;
           index <= address_index;
+          for (int unit = 0; unit < SH_UNITS; unit++) begin
+            pick_sh_control[unit] <= (address_select == SELECT_SH_CONTROL) && (address_index == 3'(unit));
+            pick_sh_windows[unit] <= (address_select == SELECT_SH_WINDOWS) && (address_index == 3'(unit));
+            pick_sh_first_time[unit] <= (address_select == SELECT_SH_FIRST_TIME) && (address_index == 3'(unit));
+            pick_sh_first_channel[unit] <= (address_select == SELECT_SH_FIRST_CHANNEL) && (address_index == 3'(unit));
+          end
+          for (int entry = 0; entry < 8; entry++) begin
+            pick_rec_terms_low[entry] <= (address_select == SELECT_REC_TERMS_LOW) && (address_index == 3'(entry));
+            pick_rec_terms_high[entry] <= (address_select == SELECT_REC_TERMS_HIGH) && (address_index == 3'(entry));
+            pick_rec_duration[entry] <= (address_select == SELECT_REC_DURATION) && (address_index == 3'(entry));
+            pick_step[entry] <= (address_select == SELECT_SEQ_STEP) && (address_index == 3'(entry));
+            pick_log_pointer[entry] <= (address_select == SELECT_LOG_POINTER) && (address_index == 3'(entry));
+          end
           phase <= PHASE_GATHER;
         end
 

@@ -51,6 +51,8 @@ module edge_log
 
   logic            read_pending;
   logic [2:0]      read_log;
+  logic [LOGS-1:0] read_pick;
+  logic [31:0]     read_selected;
   logic [7:0]      read_word;
   logic            read_issued;
   logic            read_settling;
@@ -196,11 +198,23 @@ module edge_log
     end
   end
 
+  // Select the read log's register by a one-hot pick. Decoding read_log here fanned out to
+  // 256 multiplexer inputs across the SRAM block, the slowest path of the first routed design.
+  always_comb begin
+    read_selected = '0;
+    for (int log_index = 0; log_index < LOGS; log_index++) begin
+      if (read_pick[log_index]) begin
+        read_selected |= ram_data_q[log_index];
+      end
+    end
+  end
+
   // Run a ring read through the macro and its register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
       read_log <= '0;
+      read_pick <= '0;
       read_word <= '0;
       read_issued <= 1'b0;
       read_settling <= 1'b0;
@@ -212,6 +226,9 @@ module edge_log
         read_pending <= 1'b1;
         read_log <= read_address[10:8];
         read_word <= read_address[7:0];
+        for (int log_index = 0; log_index < LOGS; log_index++) begin
+          read_pick[log_index] <= read_address[10:8] == 3'(log_index);
+        end
       end else if (|read_now) begin
         read_pending <= 1'b0;
       end
@@ -220,7 +237,7 @@ module edge_log
       read_captured <= read_settling;
       read_done <= read_captured;
       if (read_captured) begin
-        read_data <= ram_data_q[read_log];
+        read_data <= read_selected;
       end
     end
   end
