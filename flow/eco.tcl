@@ -118,6 +118,57 @@ if {$::env(ECO_SCAN_GATES)} {
 # scan enable's buffers, and the first full sign-off run found SRAM inputs over their slew
 # limit after routing
 if {$::env(ECO_REPAIR_DESIGN)} {
+    # Buffer each SRAM input whose net also feeds another SRAM at the pin itself. Such a net
+    # runs through the corridor and the channels around the other macros, and buffers placed
+    # on its route estimate left 19 SRAM inputs over the macro's slew limit once routed.
+    # The second round also buffers each SRAM input that the first round's routed wires
+    # leave above SRAM_PIN_SLEW at the slow corner, since the macro's limit at the fast
+    # corner is 0.38 ns.
+    set sram_pins {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set macros 0
+            set tied 0
+            foreach other [$net getITerms] {
+                set master [[$other getInst] getMaster]
+                if {[$master isBlock]} {
+                    incr macros
+                }
+                if {[string match sg13g2_tie* [$master getName]]} {
+                    set tied 1
+                }
+            }
+            if {$tied} {
+                continue
+            }
+            if {$macros >= 2} {
+                lappend sram_pins $iterm
+            } elseif {$::env(ECO_SRAM_SLEW_BUFFERS)} {
+                set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+                if {[get_property $pin slew_max] > $::env(SRAM_PIN_SLEW)} {
+                    lappend sram_pins $iterm
+                }
+            }
+        }
+    }
+    set count 0
+    foreach iterm $sram_pins {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        insert_buffer -buffer_cell $::env(SRAM_PIN_BUFFER) -load_pins $pin \
+            -location [list [microns $pin_x] [microns [expr {$pin_y - [dbu 4.0]}]]] \
+            -buffer_name sram_pin_buffer_$count -net_name sram_pin_net_$count
+        incr count
+    }
+    puts "eco: $count SRAM input buffers"
+
     repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
 }
 

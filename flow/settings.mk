@@ -100,6 +100,9 @@ export RC_SPREAD = slow 1.12 typ 1 fast 0.88
 # nets that the ECO's new global route lays differently
 export ECO_SETUP_MARGIN = 0.2
 export ECO2_SETUP_MARGIN = 0.2
+# An SRAM input whose net feeds other SRAMs as well gets a buffer of its own at the pin
+export SRAM_PIN_BUFFER = sg13g2_buf_2
+export SRAM_PIN_SLEW = 0.3
 
 # Global routing: Metal2 carries most pin access, so it is derated most. Metal3 and Metal5
 # are the only horizontal layers in the channels between the SRAM rows, so they are derated least.
