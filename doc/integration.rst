@@ -54,3 +54,22 @@ Sign-off
 --------
 
 The chip is one flat level, so sign-off timing is flat timing. ``signoff`` is run on ``signoff/skarn_trg.toml``. What is not met yet stands in ``signoff/pending``.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the routed die to build/handoff/:
+
+============================= ===========================================================
+File                          Contents
+============================= ===========================================================
+``skarn_trg.gds``             layout with seal ring and fill
+``skarn_trg.lef``             abstract, signal pins on Metal5 over the bond pads
+``skarn_trg_CORNER.lib``      timing model of the ``func`` mode at slow, typ and fast
+``skarn_trg_CORNER.spef``     extracted wires, with the capacitance scale of each corner
+``skarn_trg.v``               netlist, and ``skarn_trg_pg.v`` with supply connections
+``skarn_trg.def``             placed and routed design
+``skarn_trg_MODE.sdc``        constraints of ``func``, ``shift`` and ``bist`` as read
+============================= ===========================================================
+
+The timing models are written one corner a session, so that the fast model carries the fast corner's delays. The SDC files are written by the timing tool from the project's constraints, with the port budgets resolved against the built clock tree.

@@ -125,5 +125,5 @@ Three gate-level runs on the routed netlist go with the hand-off (``make gls``, 
 RTL freeze
 ----------
 
-The RTL was frozen at commit 697eafe, the last commit that changed rtl/. Every RTL change after it needs a reason from a report, a review or a failing test, recorded in runs/. The routed runs called for none: the paths that missed after routing were repaired by the flow and the ECO. Coverage has run in CI since the freeze (100% of lines and branches in the sign-off run of commit f2249a3).
+The RTL was frozen at commit 697eafe. Every RTL change after it needs a reason from a report, a review or a failing test, recorded in runs/. One change has been made since, at commit 31299f5: the register read-back and the log read multiplexers take one-hot picks decoded into registers, in place of the index decoded at the multiplexer, because both selects fanned out across the die and were the slowest paths of the routed design in the first full sign-off run (-0.816 ns and -0.238 ns, runs/flow_signoff_correlation.rst). Read latency is unchanged. Coverage has run in CI since the freeze.
 
