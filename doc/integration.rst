@@ -6,7 +6,7 @@ SKARN-TRG is delivered as one flat block with its pad ring, so you place the who
 Pads
 ----
 
-The die is 2,113.44 um square (4.467 mm2) with 67 pads, 17 on the west, east and north sides and 16 on the south side, as the floorplan script places them:
+The die is 2,116.80 um square (4.481 mm2) with 67 pads, 17 on the west, east and north sides and 16 on the south side, as the floorplan script places them:
 
 ====== ==========================================================================================
 Side   Pads, in order
@@ -19,7 +19,7 @@ north  a core supply pair at the north-west end, the other core and I/O pairs, t
 
 Supply enters only from the north and east sides. Inputs use ``sg13g2_IOPadIn``, the trigger bus ``sg13g2_IOPadOut30mA`` and ``ring_dout`` ``sg13g2_IOPadOut16mA``. Route ``trg_clk`` and ``trg_data`` on the board with equal lengths into the receiver, which samples on the rising edge of ``trg_clk``.
 
-The north-east corner of the core, 277.92 by 279.72 um, holds no cell, wire or strap. It is kept for the wafer-sort process monitor.
+The north-east corner of the core, 278.40 by 279.72 um, holds no cell, wire or strap. It is kept for the wafer-sort process monitor.
 
 Timing at the pins
 ------------------

@@ -60,3 +60,20 @@ SRAM inputs over, slow    19               1
 setup WNS, ``func`` slow  +0.099 ns        +0.056 ns
 hold WNS, fast            +0.006 ns        +0.036 ns
 ========================= ================ ==================
+
+Result
+------
+
+The flow of commit 7b1f32e (RTL of commit 31299f5) was run from synthesis to GDS, and the recorded sign-off run of commit 298f04c (``make signoff SIGNOFF_ARGS=--record``) gives ``SIGNOFF PASS``, with 29 checks passed and four not applicable. The first ECO round added 508 SRAM input buffers and the second 18 more. In the flow's reports of the second round, which now equal sign-off's, no SRAM input is over its slew limit.
+
+============ =================== =================== ===================
+Mode         slow, setup / hold  typ, setup / hold   fast, setup / hold
+============ =================== =================== ===================
+``func``     +0.099 / +0.187     +1.472 / +0.091     +2.195 / +0.047
+``shift``    +1.880 / +0.186     +4.054 / +0.091     +5.284 / +0.047
+``bist``     +0.099 / +0.187     +1.472 / +0.091     +2.195 / +0.047
+============ =================== =================== ===================
+
+Slacks are in ns. The worst setup path runs from ``u_edge.out_word[42]`` to ``u_edge.record_time[297]``, and the worst hold is a configuration write into a scan input at the fast corner. The worst clock-pin slew is 55.4 ps at typ, and no pin is over its slew, capacitance or fanout limit in any mode. DRC has no marker in 863 rules with density, LVS compares 110,174 instances clean, static drop is 0.535% on VDD and 0.468% on VSS at 63.6 mW, and utilization is 53.3%. The project's own scripts all pass on that database (gate-level scan, reset and BIST with their bad inputs, density, layout check with its fault cases, supply maps).
+
+The kit's antenna deck, run once outside the project with its diode credit taken out as a stricter view of the SRAM inputs, found two SRAM input gates at cumulative ratios of 202.5 and 209.2 (limit 200) on the GDS of the first full sign-off run, and none on this one, where every shared SRAM input is driven from a buffer at the pin. Not run: a second rebuild from a clean checkout to confirm that the result repeats at the fixed thread counts.

@@ -16,3 +16,12 @@ eco_1,2026-12-24,3515d92,3,eco,-0.151,-0.151,0.050,0,0,,52.8,runs/flow_closure.r
 signoff_1,2026-12-24,3515d92,3,signoff,-0.597,-7.16,0.026,0,0,621070,52.8,"runs/signoff_first.rst: FAIL in crossings, constrained, slack, electrical, clocks; DRC and LVS pass"
 eco_2,2026-12-24,f2249a3,3,eco,-0.816,-1.492,0.041,0,0,621720,52.9,"runs/flow_closure.rst: scan-in gates, setup margin 0.5 ns; figures from sign-off's own extraction"
 signoff_2,2026-12-24,f2249a3,3,signoff,-0.816,-1.492,0.041,0,0,621720,52.9,"runs/flow_closure.rst: FAIL in slack, electrical, clocks; crossings and constrained pass; DRC 0, LVS clean; recorded in runs/signoff.csv"
+route_3,2026-12-24,896b0b4,3,detail_route,-2.738,-20.828,0.016,0,0,,,"runs/flow_signoff_correlation.rst: extraction as sign-off's; worst endpoints are the chain heads' scan inputs before the scan-in gates"
+eco_3,2026-12-24,896b0b4,3,eco,-2.744,-15.158,0.027,0,0,,,"runs/flow_signoff_correlation.rst: first round with slew repair; chain heads worst, core_clk group -0.394 on the register read-back"
+eco_4,2026-12-24,896b0b4,3,eco,0.099,0.000,0.006,0,0,,,"runs/flow_signoff_correlation.rst: second round; sign-off slack and clocks pass, electrical fails on 19 SRAM inputs"
+eco_trial,2026-12-24,896b0b4,3,eco,0.056,0.000,0.036,0,0,,,"runs/flow_signoff_correlation.rst: a trial third round on eco_4 with SRAM input buffers on shared nets (the first rule of 7b1f32e); 1 SRAM input over"
+cts_3,2026-12-24,31299f5,3,cts,0.089,0.000,0.036,,,,,"runs/flow_signoff_correlation.rst: one-hot read picks, leaf buffers on inner clock nets"
+grt_3,2026-12-24,31299f5,3,global_route,-0.136,-0.229,0.160,0,,,,"runs/flow_signoff_correlation.rst: two slew passes with 20% margin; hold at the slow corner"
+route_4,2026-12-24,31299f5,3,detail_route,-1.835,-27.743,0.034,0,0,,,"runs/flow_signoff_correlation.rst: chain heads' scan inputs worst; core_clk group -0.52"
+eco_5,2026-12-24,7b1f32e,3,eco,-1.827,-19.750,0.027,0,0,,,"runs/flow_signoff_correlation.rst: first round, 508 SRAM input buffers; chain heads worst, core_clk group -0.647 behind a repair buffer on a longer route"
+eco_6,2026-12-24,7b1f32e,3,eco,0.099,0.000,0.047,0,0,,,"runs/flow_signoff_correlation.rst: second round, 18 more SRAM input buffers; no SRAM input over its slew limit"
