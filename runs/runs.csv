@@ -25,3 +25,4 @@ grt_3,2026-12-24,31299f5,3,global_route,-0.136,-0.229,0.160,0,,,,"runs/flow_sign
 route_4,2026-12-24,31299f5,3,detail_route,-1.835,-27.743,0.034,0,0,,,"runs/flow_signoff_correlation.rst: chain heads' scan inputs worst; core_clk group -0.52"
 eco_5,2026-12-24,7b1f32e,3,eco,-1.827,-19.750,0.027,0,0,,,"runs/flow_signoff_correlation.rst: first round, 508 SRAM input buffers; chain heads worst, core_clk group -0.647 behind a repair buffer on a longer route"
 eco_6,2026-12-24,7b1f32e,3,eco,0.099,0.000,0.047,0,0,,,"runs/flow_signoff_correlation.rst: second round, 18 more SRAM input buffers; no SRAM input over its slew limit"
+signoff_3,2026-12-24,298f04c,3,signoff,0.099,0.000,0.047,0,0,636259,53.3,"runs/flow_signoff_correlation.rst: SIGNOFF PASS, 29 checks passed; own scripts pass; recorded in runs/signoff.csv"
