@@ -76,4 +76,4 @@ Mode         slow, setup / hold  typ, setup / hold   fast, setup / hold
 
 Slacks are in ns. The worst setup path runs from ``u_edge.out_word[42]`` to ``u_edge.record_time[297]``, and the worst hold is a configuration write into a scan input at the fast corner. The worst clock-pin slew is 55.4 ps at typ, and no pin is over its slew, capacitance or fanout limit in any mode. DRC has no marker in 863 rules with density, LVS compares 110,174 instances clean, static drop is 0.535% on VDD and 0.468% on VSS at 63.6 mW, and utilization is 53.3%. The project's own scripts all pass on that database (gate-level scan, reset and BIST with their bad inputs, density, layout check with its fault cases, supply maps).
 
-The kit's antenna deck, run once outside the project with its diode credit taken out as a stricter view of the SRAM inputs, found two SRAM input gates at cumulative ratios of 202.5 and 209.2 (limit 200) on the GDS of the first full sign-off run, and none on this one, where every shared SRAM input is driven from a buffer at the pin. Not run: a second rebuild from a clean checkout to confirm that the result repeats at the fixed thread counts.
+The kit's antenna deck, run once outside the project with its diode credit taken out as a stricter view of the SRAM inputs, found two SRAM input gates at cumulative ratios of 202.5 and 209.2 (limit 200) on the GDS of the first full sign-off run, and none on this one, where every shared SRAM input is driven from a buffer at the pin. A rebuild of ``make final`` in a clean clone from an empty build folder, at the same thread counts, gave every checkpoint from synthesis to ``final.odb`` byte for byte equal to this run's, and the same routed slacks. The GDS and the sign-off run were not repeated on the rebuild.

@@ -67,4 +67,4 @@ The RTL is frozen at commit 697eafe. Coverage runs in CI from the freeze on. Any
 - The `core_clk` tree's latency spreads over 0.75 ns at the slow corner (sign-off `clocks`, skew figure), within the port-skew limits; the worst setup path keeps 0.099 ns.
 - The flow's own stage reports before routing time `trg_data` hold with both corners in one session, which reads about -2.3 ns; the routed reports and sign-off, one corner at a time, pass it.
 - The ECO stages take up every signal wire and route the whole design again, because the resizer of this OpenROAD fails on the routed database as it stands (runs/flow_closure.rst). Each round therefore changes the routes of nets that it did not touch; the second round absorbs that here.
-- Every stage of the signed-off database was built from the committed scripts and RTL (`make final` finds nothing to redo), but over three make invocations of one build folder; one uninterrupted `make signoff` from an empty build folder has not been run since commit 7b1f32e.
+- A rebuild of `make final` in a clean clone of commit 124b2ee from an empty build folder gave a `final.odb` byte for byte equal to the signed-off one, and the same routed slacks; the GDS and the sign-off run were not repeated on it.
