@@ -182,6 +182,20 @@ handoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds flow/handoff.tcl
 	done
 	ls -l $(HANDOFF_DIR)
 
+# Timing of the tree and global-route checkpoints, each mode and corner in a session of its own
+STAGE_REPORTS = $(foreach stage,7_cts 8_grt,$(foreach mode,func shift bist,$(foreach corner,slow typ fast,$(REPORT_DIR)/$(stage)_$(mode)_$(corner).rpt)))
+.PHONY: stage_reports
+stage_reports: $(STAGE_REPORTS)
+	@cat $(STAGE_REPORTS) | grep -E '^(7_cts|8_grt):'
+
+$(REPORT_DIR)/7_cts_%.rpt: $(FLOW_DIR)/7_cts.odb flow/stage_report.tcl $(foreach mode,func shift bist,constraints/$(mode).sdc)
+	STAGE=7_cts MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	    $(call OPENROAD,7_cts_report_$*,1) flow/stage_report.tcl
+
+$(REPORT_DIR)/8_grt_%.rpt: $(FLOW_DIR)/8_grt.odb flow/stage_report.tcl $(foreach mode,func shift bist,constraints/$(mode).sdc)
+	STAGE=8_grt MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	    $(call OPENROAD,8_grt_report_$*,1) flow/stage_report.tcl
+
 # Routed timing, each mode and corner in a session of its own
 ROUTE_REPORTS = $(foreach mode,func shift bist,$(foreach corner,slow typ fast,$(REPORT_DIR)/9_route_$(mode)_$(corner).rpt))
 ECO_REPORTS = $(foreach mode,func shift bist,$(foreach corner,slow typ fast,$(REPORT_DIR)/11_eco_$(mode)_$(corner).rpt))

@@ -43,6 +43,7 @@ You need the installed tools: Yosys (with read_slang), OpenROAD, Verilator, Icar
 | `make place` | synthesis, floorplan, scan, power grid and placement of the full design |
 | `make final` | the flow to the routed, repaired database `build/flow/final.odb` with its DEF and netlists |
 | `make gds` | the GDS with seal ring and fill, `build/flow/final.gds` |
+| `make stage_reports` | the tree and global-route checkpoints timed in each mode and corner, one corner a session |
 | `make handoff` | the hand-off views in build/handoff/: GDS, LEF, a Liberty model and SPEF for each corner, netlists, DEF and the SDC of each mode |
 | `make signoff` | every stage to GDS, the whole sign-off run, and the project's own scripts below |
 
@@ -65,6 +66,6 @@ The RTL is frozen at commit 697eafe. Coverage runs in CI from the freeze on. Any
 ## Open items
 
 - The `core_clk` tree's latency spreads over 0.75 ns at the slow corner (sign-off `clocks`, skew figure), within the port-skew limits; the worst setup path keeps 0.099 ns.
-- The flow's own stage reports before routing time `trg_data` hold with both corners in one session, which reads about -2.3 ns; the routed reports and sign-off, one corner at a time, pass it.
+- The tree and global-route stage scripts time `trg_data` hold with both corners in one session, which reads about -2.3 ns. `make stage_reports` times those checkpoints one corner a session, as sign-off does, and gives `trg_data` hold +2.0 ns or more everywhere; its only misses there are the chain heads' scan inputs in `func` and `bist` (-1.90 ns at slow), which the second ECO round gates (runs/flow_stage_reports.rst).
 - The ECO stages take up every signal wire and route the whole design again, because the resizer of this OpenROAD fails on the routed database as it stands (runs/flow_closure.rst). Each round therefore changes the routes of nets that it did not touch; the second round absorbs that here.
 - A rebuild of `make final` in a clean clone of commit 124b2ee from an empty build folder gave a `final.odb` byte for byte equal to the signed-off one, and the same routed slacks; the GDS and the sign-off run were not repeated on it.
