@@ -26,3 +26,5 @@ route_4,2026-12-24,31299f5,3,detail_route,-1.835,-27.743,0.034,0,0,,,"runs/flow_
 eco_5,2026-12-24,7b1f32e,3,eco,-1.827,-19.750,0.027,0,0,,,"runs/flow_signoff_correlation.rst: first round, 508 SRAM input buffers; chain heads worst, core_clk group -0.647 behind a repair buffer on a longer route"
 eco_6,2026-12-24,7b1f32e,3,eco,0.099,0.000,0.047,0,0,,,"runs/flow_signoff_correlation.rst: second round, 18 more SRAM input buffers; no SRAM input over its slew limit"
 signoff_3,2026-12-24,298f04c,3,signoff,0.099,0.000,0.047,0,0,636259,53.3,"runs/flow_signoff_correlation.rst: SIGNOFF PASS, 29 checks passed; own scripts pass; recorded in runs/signoff.csv"
+signoff_clean,2026-12-24,e5314bd,3,signoff,0.099,0.000,0.047,0,0,636259,53.3,"runs/signoff_clean_rebuild.rst: make signoff from an empty build folder in a fresh clone; SIGNOFF PASS, same figures, checkpoints byte equal"
+signoff_release,2026-12-24,18bf76b,3,signoff,0.099,0.000,0.047,0,0,636259,53.3,"runs/signoff_clean_rebuild.rst: release run on the signed-off database; SIGNOFF PASS, 30 checks passed"

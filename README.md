@@ -6,7 +6,7 @@ SKARN-TRG is the 16-channel setup/hold and pattern trigger chip of a mixed-signa
 
 The picture is the routed and repaired design of commit 7b1f32e (`make routed_image`): the eight SRAMs along the north edge, the logic below them, and the free north-east keep-out.
 
-**Status: signed off.** The full-size design is routed, repaired, streamed to GDS with seal ring and fill, and the whole sign-off run (`make signoff SIGNOFF_ARGS=--record`, commit 298f04c) gives `SIGNOFF PASS`, with 29 checks passed and 4 not applicable. The project's own scripts pass on the same database. Nothing stands in signoff/pending.
+**Status: signed off.** The full-size design is routed, repaired, streamed to GDS with seal ring and fill, and the whole sign-off run (`make signoff SIGNOFF_ARGS=--record`, commit 298f04c) gives `SIGNOFF PASS`, with 29 checks passed and 4 not applicable. The project's own scripts pass on the same database. Nothing stands in signoff/pending. The release run (`signoff run signoff/skarn_trg.toml --release`, commit 18bf76b, same database) gives `SIGNOFF PASS` with 30 checks passed, the lock and the recorded figures included (runs/signoff_clean_rebuild.rst).
 
 ## Targets
 
@@ -63,9 +63,12 @@ The chip is one flat level, so sign-off timing is flat timing.
 
 The RTL is frozen at commit 697eafe. Coverage runs in CI from the freeze on. Any later RTL change needs a reason from a report, a review or a failing test, recorded in runs/. One change has been made since: one-hot picks for the register read-back and log read multiplexers (commit 31299f5), for their routed setup misses (runs/flow_signoff_correlation.rst).
 
+## Rebuild
+
+An uninterrupted `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit e5314bd, from a build folder that did not exist, gave `SIGNOFF PASS` in 1 h 44 min with the same 18 recorded figures. The synthesis netlist, every checkpoint from the floorplan to `final.odb`, and the final netlist and DEF are byte for byte equal to the signed-off ones, and the GDS has the same drawing (runs/signoff_clean_rebuild.rst). The lock check is not applicable in a clone outside the working checkout, so that run passed 28 checks, not 29.
+
 ## Open items
 
 - The `core_clk` tree's latency spreads over 0.75 ns at the slow corner (sign-off `clocks`, skew figure), within the port-skew limits; the worst setup path keeps 0.099 ns.
 - The tree and global-route stage scripts time `trg_data` hold with both corners in one session, which reads about -2.3 ns. `make stage_reports` times those checkpoints one corner a session, as sign-off does, and gives `trg_data` hold +2.0 ns or more everywhere; its only misses there are the chain heads' scan inputs in `func` and `bist` (-1.90 ns at slow), which the second ECO round gates (runs/flow_stage_reports.rst).
 - The ECO stages take up every signal wire and route the whole design again, because the resizer of this OpenROAD fails on the routed database as it stands (runs/flow_closure.rst). Each round therefore changes the routes of nets that it did not touch; the second round absorbs that here.
-- A rebuild of `make final` in a clean clone of commit 124b2ee from an empty build folder gave a `final.odb` byte for byte equal to the signed-off one, and the same routed slacks; the GDS and the sign-off run were not repeated on it.
