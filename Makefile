@@ -300,7 +300,7 @@ include scripts/gls/gls.mk
 # Layout checks of the routed design, and the supply maps from sign-off's currents
 include scripts/checks.mk
 
-# GDS with seal ring and fill, and the kit's density rules
+# GDS with seal ring and fill
 include flow/gds.mk
 
 # Sign-off: the whole flow to GDS, then the sign-off command and the project's own scripts.
@@ -309,7 +309,7 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff own_checks
 
 own_checks: $(FLOW_DIR)/final.odb
-	$(MAKE) -k gls gls_cases gds_density check_layout check_layout_cases power_maps ROUTED_CHECKPOINT=final
+	$(MAKE) -k gls gls_cases check_layout check_layout_cases power_maps power_maps_cases ROUTED_CHECKPOINT=final
 
 signoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	@status=0; \

@@ -106,7 +106,7 @@ Power grid
 
 Current enters only from the north and east pads. The core ring on TopMetal1 and TopMetal2 joins every core supply pad. TopMetal2 straps run east to west and TopMetal1 straps north to south over the whole core except the keep-out. Metal5 straps run east to west, dense over the SRAMs, whose Metal4 supply pins they cross, and sparse over the logic, where the compare banks need Metal5 tracks. Metal1 rails follow the rows.
 
-The specification allows 2% static drop per rail at 1.25 times peak power, which is 1.6% at the workload's own power. It is shared as 0.3% in the pads and ring, 0.8% in the TopMetal mesh and 0.5% in Metal5, the via stacks and the rails. The far point from the supply is the south-west corner, where the input port sits. Every strap, via and pad connection is held under 70% of the technology LEF's DC limit at 1.25 times the workload's current.
+The specification allows 2% static drop per rail at 1.25 times peak power, which is 1.6% at the workload's own power. It is shared as 0.3% in the pads and ring, 0.8% in the TopMetal mesh and 0.5% in Metal5, the via stacks and the rails. The far point from the supply is the south-west corner, where the input port sits. Every strap, via and pad connection is held under 70% of the technology LEF's DC limit at 1.25 times the workload's current. The supply maps (``make power_maps``) hold each of them to that limit from sign-off's per-segment currents, and ``make power_maps_cases`` shows the check failing on six bad inputs: a strap and the pad connections over the limit, a segment off the grid, a cut line, a missing table and a pin above the supply.
 
 Interface budgets
 -----------------

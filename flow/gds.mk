@@ -1,4 +1,4 @@
-# GDS stage: stream, seal ring, fill and density
+# GDS stage: stream, seal ring and fill
 
 GDS_ODB ?= $(FLOW_DIR)/final.odb
 GDS_OUT ?= $(FLOW_DIR)/final.gds
@@ -16,7 +16,7 @@ GDS_TIMED = /usr/bin/time -f '%e s elapsed, %M kB peak' -o $(GDS_WORK)/$(1).time
 GDS_REPORT_TIMES = for file in $(GDS_WORK)/*.time; do \
     printf 'gds: %-10s %s\n' "$$(basename $$file .time)" "$$(tail -1 $$file)"; done
 
-.PHONY: gds gds_density
+.PHONY: gds
 
 gds: $(GDS_OUT)
 
@@ -33,16 +33,4 @@ $(GDS_OUT): $(GDS_ODB) $(GDS_SCRIPTS) $(GDS_CELL_FILES)
 	    -rd height=$$(jq '.die[3] / .dbu_per_micron' $(GDS_WORK)/design.json) \
 	    -rd output=$(GDS_WORK)/sealring.gds
 	$(call GDS_TIMED,fill) $(PYTHON_EXE) flow/gds/fill.py
-	@$(GDS_REPORT_TIMES)
-
-# Run the kit's density rules on the filled GDS. density.py reads the deck's
-# own table and markers, and the deck's exit status counts as well.
-gds_density: $(GDS_OUT)
-	rm -rf $(GDS_WORK)/density
-	@echo "gds_density: kit density rules on $(GDS_OUT), log in $(GDS_WORK)/density.log"
-	$(call GDS_TIMED,density) $(PYTHON_EXE) $(KIT_KLAYOUT)/tech/drc/run_drc.py --path=$(GDS_OUT) \
-	    --topcell=$(DESIGN_TOP) --density_only --density_thr=$(GDS_THREADS) --run_dir=$(GDS_WORK)/density \
-	    > $(GDS_WORK)/density.log 2>&1; \
-	    status=$$?; \
-	    $(PYTHON_EXE) flow/gds/density.py $(GDS_WORK)/density $(DESIGN_TOP) && exit $$status
 	@$(GDS_REPORT_TIMES)

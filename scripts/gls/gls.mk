@@ -36,14 +36,14 @@ gls_netlist:
 	GLS_ODB=$(FLOW_DIR)/$(GLS_CHECKPOINT).odb GLS_OUT=$(GLS_DIR)/$(GLS_CHECKPOINT).v \
 	    openroad -no_init -no_splash -exit scripts/gls/write_netlist.tcl
 
-# Each bad input in tests/gls must fail its check with the line that the case expects
-GLS_CASES = $(patsubst tests/gls/%.sh,gls_case_%,$(wildcard tests/gls/*.sh))
+# Each bad input in tests/cases/gls must fail its check with the line that the case expects
+GLS_CASES = $(patsubst tests/cases/gls/%.sh,gls_case_%,$(wildcard tests/cases/gls/*.sh))
 
 gls_cases: $(GLS_CASES)
-	@test -n "$(GLS_CASES)" || { echo "gls_cases: FAIL no cases in tests/gls"; exit 1; }
+	@test -n "$(GLS_CASES)" || { echo "gls_cases: FAIL no cases in tests/cases/gls"; exit 1; }
 	@echo "gls_cases: PASS, all $(words $(GLS_CASES)) bad inputs failed their checks"
 
-gls_case_%: tests/gls/%.sh
+gls_case_%: tests/cases/gls/%.sh
 	@mkdir -p $(GLS_DIR)/cases/$*
 	@echo "gls_cases: $* started"
 	@if CASE_DIR=$(GLS_DIR)/cases/$* sh $< > $(GLS_DIR)/cases/$*.log 2>&1; then \

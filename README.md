@@ -25,7 +25,7 @@ The picture is the routed and repaired design of commit 7b1f32e (`make routed_im
 | Static IR drop | 1.6% per rail at the workload's power | VDD 0.535%, VSS 0.468% at 63.6 mW | sign-off `ir`, `power` |
 | Current density | under 70% of the DC limit at 1.25 times the workload | worst 0.353 of the limit (VDD Metal1 rail), 0 of 496,326 segments and vias over 0.70 | `make power_maps` on that run |
 | DRC, LVS | no marker, no fault | 0 markers (863 rules with density), LVS clean on 110,174 instances | sign-off `drc`, `lvs` |
-| Density | the kit's density rules | pass, Activ 39.8%, GatPoly 18.3%, Metal2 37.3% | `make gds_density` |
+| Density | the kit's density rules | pass, Activ 39.8%, GatPoly 18.3%, Metal2 37.3% | sign-off `drc` (its density deck), release run on commit 18bf76b |
 | Routing | no violation, signals on Metal1 to Metal5 | 0 violations, 0 antenna nets | sign-off `routing`, `antenna`, `make check_layout` |
 | Gate-level scan, reset, BIST | every chain, no unknown control output, BIST pass and fail | pass: 9 chains, reset clean, BIST_RESULT 0 and 0x20 with a stuck bit in log 5 | `make gls`, netlist of commit 298f04c |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` |
@@ -47,7 +47,7 @@ You need the installed tools: Yosys (with read_slang), OpenROAD, Verilator, Icar
 | `make handoff` | the hand-off views in build/handoff/: GDS, LEF, a Liberty model and SPEF for each corner, netlists, DEF and the SDC of each mode |
 | `make signoff` | every stage to GDS, the whole sign-off run, and the project's own scripts below |
 
-The project's own scripts cover what sign-off leaves to the project: `make gls` (gate-level scan shift through every chain, four-state reset in Icarus, BIST passing and failing on an injected fault), `make gds_density` (the kit's density rules on the filled GDS), `make check_layout` (utilization, keep-out, pads and pins, macro orientation, chains and routing layers on the routed design), and `make power_maps` (IR drop and current density of VDD and VSS from sign-off's per-segment currents, at 1.25 times the workload's current against 70% of the technology LEF's DC limit). Each has fault cases (`make gls_cases`, `make check_floorplan_cases`, `make check_layout_cases`) that must fail.
+The project's own scripts cover what sign-off leaves to the project: `make gls` (gate-level scan shift through every chain, four-state reset in Icarus, BIST passing and failing on an injected fault), `make check_layout` (utilization, keep-out, pads and pins, macro orientation, chains and routing layers on the routed design), and `make power_maps` (IR drop and current density of VDD and VSS from sign-off's per-segment currents, at 1.25 times the workload's current against 70% of the technology LEF's DC limit). Each has fault cases that must fail (`make gls_cases`, `make check_floorplan_cases`, `make check_layout_cases`, `make power_maps_cases`), kept in tests/cases. The density rules are left to sign-off, which runs the kit's density deck in `drc`.
 
 The chip is one flat level, so sign-off timing is flat timing.
 
