@@ -28,3 +28,8 @@ eco_6,2026-12-24,7b1f32e,3,eco,0.099,0.000,0.047,0,0,,,"runs/flow_signoff_correl
 signoff_3,2026-12-24,298f04c,3,signoff,0.099,0.000,0.047,0,0,636259,53.3,"runs/flow_signoff_correlation.rst: SIGNOFF PASS, 29 checks passed; own scripts pass; recorded in runs/signoff.csv"
 signoff_clean,2026-12-24,e5314bd,3,signoff,0.099,0.000,0.047,0,0,636259,53.3,"runs/signoff_clean_rebuild.rst: make signoff from an empty build folder in a fresh clone; SIGNOFF PASS, same figures, checkpoints byte equal"
 signoff_release,2026-12-24,18bf76b,3,signoff,0.099,0.000,0.047,0,0,636259,53.3,"runs/signoff_clean_rebuild.rst: release run on the signed-off database; SIGNOFF PASS, 30 checks passed"
+cts_gated_1,2026-12-24,4bee276,3,7_cts,0.076,0.000,0.036,,,,,"runs/flow_cts_gated_skew.rst: -balance_levels, gates left to the tree builder; gated registers early, register spread 0.661 ns; not kept"
+cts_gated_2,2026-12-24,4bee276,3,7_cts,0.062,0.000,0.036,,,,,"runs/flow_cts_gated_skew.rst: gate twins moved up their branch by delay; spread 0.686 ns; not kept"
+cts_gated_3,2026-12-24,4bee276,3,7_cts,0.058,0.000,0.034,,,,,"runs/flow_cts_gated_skew.rst: gate twins moved to any branch by arrival and distance; spread 0.948 ns; not kept"
+cts_gated_4,2026-12-24,4bee276,3,7_cts,0.039,0.000,0.036,,,,,"runs/flow_cts_gated_skew.rst: as 2, twins of eight drive halfway to the branch; spread 0.921 ns; not kept"
+cts_gated_5,2026-12-24,4bee276,3,7_cts,0.068,0.000,0.036,,,,,"runs/flow_cts_gated_skew.rst: as 2, branches within 120 um only; spread 0.726 ns; not kept"
