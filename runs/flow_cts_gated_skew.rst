@@ -2,11 +2,11 @@ Clock tree: the late gated registers
 ====================================
 
 The routed design's ``core_clk`` latency spreads over 0.753 ns at the slow corner (sign-off
-``clocks``). These runs found its cause and tried to remove it. Each run rebuilt ``7_cts``
-from the committed ``6_detail_place`` checkpoint with a changed copy of flow/cts.tcl (4 threads,
-82 to 110 s each), and the clock arrival at every ``core_clk`` register was read on the result
-with placement parasitics, ``func`` constraints, slow corner, rising edges. None of the copies
-was committed.
+``clocks``). These runs found its cause and tried to remove it in eight ways. Each run rebuilt
+``7_cts`` from the committed ``6_detail_place`` checkpoint with a changed copy of flow/cts.tcl
+(4 threads, 2 to 5 minutes each), and the clock arrival at every ``core_clk`` register was read
+on the result with placement parasitics, ``func`` constraints, slow corner, rising edges. None
+of the copies was committed.
 
 Cause
 -----
@@ -41,6 +41,10 @@ Try  Tree                                         Ungated (ns) Gated (ns)   Spre
 4    as 2, twin of eight drive halfway to the     2.375-2.641  2.127-3.048  0.921  502   +0.039
      branch
 5    as 2, only branches within 120 um            2.373-2.536  2.590-3.099  0.726  539   +0.068
+6    a copy of the gate for each leaf net of its   2.373-2.565  2.465-3.171  0.797  493   +0.091
+     own tree (176 copies), on leaf twins
+7    as 6, copies on twins one level up            2.373-2.568  2.426-3.183  0.809  433   +0.053
+8    as 7, at most four registers a copy (295)     2.373-2.614  2.336-3.243  0.906  459   +0.099
 ==== ============================================ ============ ============ ====== ===== =========
 
 Spread is over register clock pins only, in ns. Hold is the number of hold buffers that the
@@ -53,11 +57,20 @@ added wires slow the trunk's other branches (the ungated registers then reach 2.
 120 um of the gate few branches are early enough, so 34 of the 45 twins stayed. In every try the
 gates' own trees keep their 0.1 to 0.25 ns of imbalance.
 
+Tries 6 to 8 replace each gate by copies that drive the registers directly, so the gate's
+own tree goes. The gated registers then average 2.63 to 2.78 ns, but a tail reaches 3.24 ns.
+The worst of try 8 is ``u_cfg.g_step_regs[4].count[9]``: its copy of ``sg13g2_slgcp_1``, the
+kit's only clock gate with a scan enable and a single drive strength, takes 0.601 ns into
+0.103 pF, because the leaf nets of a gate's own tree do not group its registers by place
+(the three registers of that copy lie up to 550 um apart), and the twin one level up adds
+0.418 ns of wire from its branch. A ninth try grouped each gate's registers by place, four
+within 40 um, and stopped: the leaf branches had no free place for the twins of about 300
+copies, since the fanout limit of 8 binds there.
+
 Decision
 --------
 
-The committed tree stays. None of the five tries narrowed the spread by more than 0.06 ns,
-and each lost setup slack at the tree stage. Not tried: one copy of each clock gate for
-every cluster of eight or fewer of its registers, hung one level above their leaf. That
-changes the netlist after synthesis, and would need the flow, the equivalence check and a
-whole sign-off run again.
+The committed tree stays. None of the eight tries narrowed the register spread by more than
+0.06 ns, so none was taken through routing and sign-off. Not tried: copies of the gates for
+registers grouped by place with twins shared among nearby copies, which needs a twin of its
+own per group of eight copies and the whole flow and sign-off run again.
