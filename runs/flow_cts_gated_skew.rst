@@ -64,8 +64,9 @@ kit's only clock gate with a scan enable and a single drive strength, takes 0.60
 0.103 pF, because the leaf nets of a gate's own tree do not group its registers by place
 (the three registers of that copy lie up to 550 um apart), and the twin one level up adds
 0.418 ns of wire from its branch. A ninth try grouped each gate's registers by place, four
-within 40 um, and stopped: the leaf branches had no free place for the twins of about 300
-copies, since the fanout limit of 8 binds there.
+within 40 um, and stopped after 368 copies: no leaf branch had a free place left for the next
+copy's twin, or for the copy's own clock pin when hung on the branch directly, since the
+fanout limit of 8 binds there.
 
 Decision
 --------

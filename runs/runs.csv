@@ -36,4 +36,4 @@ cts_gated_5,2026-12-24,4bee276,3,7_cts,0.068,0.000,0.036,,,,,"runs/flow_cts_gate
 cts_gated_6,2026-12-24,0c445dc,3,7_cts,0.091,0.000,0.036,,,,,"runs/flow_cts_gated_skew.rst: a copy of each gate per leaf net of its own tree, 176 copies; spread 0.797 ns; not kept"
 cts_gated_7,2026-12-24,0c445dc,3,7_cts,0.053,0.000,0.028,,,,,"runs/flow_cts_gated_skew.rst: as 6, copies on twins one level up; spread 0.809 ns; not kept"
 cts_gated_8,2026-12-24,0c445dc,3,7_cts,0.099,0.000,0.037,,,,,"runs/flow_cts_gated_skew.rst: as 7, at most four registers a copy, 295 copies; spread 0.906 ns; not kept"
-cts_gated_9,2026-12-24,0c445dc,3,7_cts,,,,,,,,"runs/flow_cts_gated_skew.rst: copies for registers grouped by place; stopped, no free leaf branch for about 300 twins"
+cts_gated_9,2026-12-24,0c445dc,3,7_cts,,,,,,,,"runs/flow_cts_gated_skew.rst: copies for registers grouped by place; stopped after 368 copies, no free leaf branch left"
