@@ -2,11 +2,11 @@ Clock tree: the late gated registers
 ====================================
 
 The routed design's ``core_clk`` latency spreads over 0.753 ns at the slow corner (sign-off
-``clocks``). These runs found its cause and tried to remove it in eight ways. Each run rebuilt
+``clocks``). These runs found its cause and tried nine changes to remove it. Each run rebuilt
 ``7_cts`` from the committed ``6_detail_place`` checkpoint with a changed copy of flow/cts.tcl
 (4 threads, 2 to 5 minutes each), and the clock arrival at every ``core_clk`` register was read
 on the result with placement parasitics, ``func`` constraints, slow corner, rising edges. None
-of the copies was committed.
+of the changed scripts was committed.
 
 Cause
 -----
@@ -71,7 +71,7 @@ fanout limit of 8 binds there.
 Decision
 --------
 
-The committed tree stays. None of the eight tries narrowed the register spread by more than
+The committed tree stays. None of the eight finished tries narrowed the register spread by more than
 0.06 ns, so none was taken through routing and sign-off. Not tried: copies of the gates for
 registers grouped by place with twins shared among nearby copies, which needs a twin of its
 own per group of eight copies and the whole flow and sign-off run again.
