@@ -65,10 +65,10 @@ The RTL is frozen at commit 697eafe. Coverage runs in CI from the freeze on. Any
 
 ## Rebuild
 
-An uninterrupted `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit e5314bd, from a build folder that did not exist, gave `SIGNOFF PASS` in 1 h 44 min with the same 18 recorded figures. The synthesis netlist, every checkpoint from the floorplan to `final.odb`, and the final netlist and DEF are byte for byte equal to the signed-off ones, and the GDS has the same drawing (runs/signoff_clean_rebuild.rst). The lock check is not applicable in a clone outside the working checkout, so that run passed 28 checks, not 29.
+An uninterrupted `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit e5314bd, from a build folder that did not exist, gave `SIGNOFF PASS` in 1 h 44 min with the same 18 recorded figures. The synthesis netlist, every checkpoint from the floorplan to `final.odb`, and the final netlist and DEF are byte for byte equal to the signed-off ones, and the GDS has the same drawing (runs/signoff_clean_rebuild.rst). The lock check is not applicable in a clone outside the working checkout, so that run passed 28 checks, not 29. The own scripts have changed since (fault cases for the supply maps added, the density script dropped in favour of sign-off's density deck), and `make own_checks` with the new set passes on the same database (runs/own_checks_cases.rst).
 
 ## Open items
 
-- The `core_clk` tree's latency spreads over 0.75 ns at the slow corner (sign-off `clocks`, skew figure), within the port-skew limits; the worst setup path keeps 0.099 ns. The 867 configuration registers behind the 45 clock gates come 0.32 to 0.55 ns after the rest, one gate and its own small tree later. Nine changes of the tree stage, copies of the gates at their registers among them, did not narrow it by more than 0.06 ns (runs/flow_cts_gated_skew.rst), and the committed tree stays.
+- The `core_clk` tree's latency spreads over 0.75 ns at the slow corner (sign-off `clocks`, skew figure), within the port-skew limits; the worst setup path keeps 0.099 ns. The 867 configuration registers behind the 45 clock gates come on average 0.56 ns after the rest at the tree stage, one gate and its own small tree later. Nine changes of the tree stage, copies of the gates at their registers among them, did not narrow it by more than 0.06 ns (runs/flow_cts_gated_skew.rst), and the committed tree stays.
 - The tree and global-route stage scripts time `trg_data` hold with both corners in one session, which reads about -2.3 ns. `make stage_reports` times those checkpoints one corner a session, as sign-off does, and gives `trg_data` hold +2.0 ns or more everywhere; its only misses there are the chain heads' scan inputs in `func` and `bist` (-1.90 ns at slow), which the second ECO round gates (runs/flow_stage_reports.rst).
 - The ECO stages take up every signal wire and route the whole design again, because the resizer of this OpenROAD fails on the routed database as it stands (runs/flow_closure.rst). Each round therefore changes the routes of nets that it did not touch; the second round absorbs that here.
