@@ -2,7 +2,7 @@ Supply-map fault cases
 ======================
 
 Run: ``make own_checks`` in the working checkout on the signed-off database (commit 298f04c's
-flow, sign-off's ``ir`` folder of the release run of commit 18bf76b), 15:38 to 15:55 UTC on
+flow, sign-off's ``ir`` folder of the release run of commit 18bf76b), 15:17 to 15:33 UTC on
 2026-12-24, 16 min 33 s.
 
 Cause
