@@ -138,128 +138,18 @@ foreach inst $srams {
     hang_on_twin [list [$inst findITerm A_CLK] [$inst findITerm A_BIST_CLK]] $name
 }
 
-# The tree builder puts the clock gates on a tree of their own, about a nanosecond ahead
-# of the flops. Hung on a leaf twin instead, a gate's registers come 0.56 ns late, behind
-# the gate and up to three buffers of its own tree. So give each group of a gate's
-# registers (up to four within 40 um) a copy of the gate that drives them directly, hang
-# the copies on leaf twins shared by up to eight copies within 60 um, and remove the gate
-# and its tree. The copies share the gate's enable and scan enable.
+# The tree builder puts the clock gates on a tree of their own, about a nanosecond
+# ahead of the flops, so move each gate to a twin and remove that tree.
 set gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
         lappend gates $inst
     }
 }
-
-proc gate_tree_nets {net} {
-    set nets [list $net]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [is_buffer $inst]} {
-            set nets [concat $nets [gate_tree_nets [[$inst findITerm X] getNet]]]
-        }
-    }
-    return $nets
+foreach inst $gates {
+    set name [string map {. _ \\ {} [ _ ] _} [$inst getName]]
+    hang_on_twin [list [$inst findITerm CLK]] $name
 }
-
-proc distance_between {first second} {
-    lassign [[$first getInst] getLocation] first_x first_y
-    lassign [[$second getInst] getLocation] second_x second_y
-    return [expr {abs($first_x - $second_x) + abs($first_y - $second_y)}]
-}
-
-set gate_twins {}
-proc hang_on_shared_twin {iterm name} {
-    global gate_twins
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    foreach twin_net $gate_twins {
-        set twin [driver_of $twin_net]
-        lassign [$twin getLocation] x y
-        if {[llength [$twin_net getITerms]] < 9 && abs($x - $pin_x) + abs($y - $pin_y) <= [dbu 60.0]} {
-            $iterm disconnect
-            $iterm connect $twin_net
-            return
-        }
-    }
-    hang_on_twin [list $iterm] $name
-    lappend gate_twins [$iterm getNet]
-}
-
-set copies 0
-foreach gate $gates {
-    set name [string map {. _ \\ {} [ _ ] _} [$gate getName]]
-    set tree_nets [gate_tree_nets [[$gate findITerm GCLK] getNet]]
-    set registers {}
-    foreach net $tree_nets {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && ![is_buffer $inst] && ![string match clkload* [$inst getName]]} {
-                lappend registers $iterm
-            }
-        }
-    }
-    set registers [lsort -command {apply {{a b} {
-        expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
-    }}} $registers]
-
-    while {[llength $registers] > 0} {
-        set first [lindex $registers 0]
-        set near {}
-        foreach iterm $registers {
-            lappend near [list [distance_between $first $iterm] $iterm]
-        }
-        set group {}
-        foreach pair [lsort -integer -index 0 $near] {
-            if {[llength $group] < 4 && [lindex $pair 0] <= [dbu 40.0]} {
-                lappend group [lindex $pair 1]
-            }
-        }
-        set rest {}
-        foreach iterm $registers {
-            if {[lsearch -exact $group $iterm] < 0} {
-                lappend rest $iterm
-            }
-        }
-        set registers $rest
-
-        # Place a copy at the group's centre
-        set copy [odb::dbInst_create $block [$gate getMaster] ${name}_copy$copies]
-        set copy_net [odb::dbNet_create $block ${name}_copy${copies}_gated]
-        $copy_net setSigType CLOCK
-        foreach pin {GATE SCE} {
-            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-        }
-        [$copy findITerm GCLK] connect $copy_net
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $group {
-            $iterm disconnect
-            $iterm connect $copy_net
-            lassign [[$iterm getInst] getLocation] x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-        $copy setPlacementStatus PLACED
-        hang_on_shared_twin [$copy findITerm CLK] ${name}_copy$copies
-        incr copies
-    }
-
-    # Remove the gate and its own tree, with the tree's dummy loads
-    foreach net [lreverse $tree_nets] {
-        set driver [driver_of $net]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            $iterm disconnect
-            if {[string match clkload* [$inst getName]]} {
-                odb::dbInst_destroy $inst
-            }
-        }
-        odb::dbNet_destroy $net
-        odb::dbInst_destroy $driver
-    }
-}
-puts "cts: [llength $gates] clock gates replaced by $copies copies on [llength $gate_twins] twins"
 
 # Remove the clock buffers left without loads
 set removed 1
