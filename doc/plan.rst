@@ -19,6 +19,8 @@ Clock        Source           ``func``, ``bist``               ``shift``
 
 The three pad clocks are mutually asynchronous. ``trg_clk`` comes from one flop on the falling edge of ``core_clk``, so its rising edge falls midway between two core edges, and the flop stays out of scan. Uncertainty is 0.22 ns for setup and 0.05 ns for hold in every mode.
 
+The ``core_clk`` tree clusters its registers by up to eight within 60 um, because the Liberty fanout limit of 8 holds on clock nets too. Each SRAM's ``A_CLK`` and ``A_BIST_CLK`` hang on one twin of the nearest flop's leaf buffer, and each of the 45 clock gates hangs on a twin of its own. The 867 configuration registers behind the gates come one gate and up to three buffers of the gate's own tree after the other registers, 0.56 ns later on average at the slow corner on the tree stage's estimates, which sign-off's clock checks allow.
+
 * ``func``: normal operation, ``test_mode`` and ``scan_en`` held at 0 by case analysis.
 * ``shift``: scan shift, ``test_mode`` = 1, ``scan_en`` timed as an input, every clock at 25 MHz.
 * ``bist``: as ``func``, with the SRAMs held on their BIST port by case analysis on the BIST enable.

@@ -2,11 +2,11 @@ Clock tree: the late gated registers
 ====================================
 
 The routed design's ``core_clk`` latency spreads over 0.753 ns at the slow corner (sign-off
-``clocks``). These runs found its cause and tried nine changes to remove it. Each run rebuilt
+``clocks``). These runs found its cause and tried eleven changes to remove it. Each run rebuilt
 ``7_cts`` from the committed ``6_detail_place`` checkpoint with a changed copy of flow/cts.tcl
 (4 threads, 2 to 5 minutes each), and the clock arrival at every ``core_clk`` register was read
-on the result with placement parasitics, ``func`` constraints, slow corner, rising edges. None
-of the changed scripts was committed.
+on the result with placement parasitics, ``func`` constraints, slow corner, rising edges. Only
+the tenth change was committed.
 
 Cause
 -----
@@ -45,6 +45,12 @@ Try  Tree                                         Ungated (ns) Gated (ns)   Spre
      own tree (176 copies), on leaf twins
 7    as 6, copies on twins one level up            2.373-2.568  2.426-3.183  0.809  433   +0.053
 8    as 7, at most four registers a copy (295)     2.373-2.614  2.336-3.243  0.906  459   +0.099
+9    copies for groups of up to four registers     stopped
+     within 40 um, one twin each
+10   as 9, twins shared by up to eight copies      2.373-2.536  2.390-2.745  0.371  366   +0.060
+     within 60 um (431 copies on 99 twins)
+11   as 10, up to six registers within 60 um       2.373-2.536  2.382-2.786  0.413  381   +0.059
+     (339 copies on 82 twins)
 ==== ============================================ ============ ============ ====== ===== =========
 
 Spread is over register clock pins only, in ns. Hold is the number of hold buffers that the
@@ -63,15 +69,51 @@ The worst of try 8 is ``u_cfg.g_step_regs[4].count[9]``: its copy of ``sg13g2_sl
 kit's only clock gate with a scan enable and a single drive strength, takes 0.601 ns into
 0.103 pF, because the leaf nets of a gate's own tree do not group its registers by place
 (the three registers of that copy lie up to 550 um apart), and the twin one level up adds
-0.418 ns of wire from its branch. A ninth try grouped each gate's registers by place, four
+0.418 ns of wire from its branch. Try 9 grouped each gate's registers by place, up to four
 within 40 um, and stopped after 368 copies: no leaf branch had a free place left for the next
 copy's twin, or for the copy's own clock pin when hung on the branch directly, since the
-fanout limit of 8 binds there.
+fanout limit of 8 binds there. Try 10 lets up to eight copies within 60 um share one twin.
+Its gated registers average 2.601 ns against 2.412 ns for the others, and the spread halves
+to 0.371 ns. Try 11, with larger groups, needs 92 fewer copies but spreads 0.042 ns more.
+
+Full run of try 10
+------------------
+
+Try 10 went into flow/cts.tcl (commit 8226731). The tree and global route were built first
+(to 16:35 UTC on 2026-12-24), and ``make signoff SIGNOFF_ARGS=--record`` built the rest and ran
+sign-off from 16:36 to 18:20. Global route had no
+overflow and read -0.170 ns of setup (the committed tree: -0.136 ns). The first ECO round
+started from -0.355 ns on the routed wires (-0.508 ns), the second from -0.008 ns (-0.613 ns).
+Sign-off then gave ``SIGNOFF FAIL``, with 28 checks passed and ``slack`` failed::
+
+    fail setup/func/slow_1p08V_125C: -0.23648 ns (at least 0), u_core.u_mbist.active_reg/Q to
+        u_core.u_log.pointer[1]_reg/D; 21 of 10557 endpoints miss, by 2.604 ns in all
+
+========================== ================== ===================
+Sign-off figure            committed tree     try 10
+========================== ================== ===================
+setup, slow, func          +0.099 ns          -0.236 ns
+hold, fast                 +0.047 ns          +0.037 ns
+``clock_skew_ns``          0.753              0.758
+``port_skew_ns``           0.585              0.317
+``clock_slew_ps``          55.4               107.3
+power at the workload      63.6 mW            66.4 mW
+utilization                53.3%              53.4%
+========================== ================== ===================
+
+The failing path runs from ``u_mbist.active`` through ten buffers and five gates to the log
+pointers, with wires of 0.33 and 0.40 pF across the SRAM block. It is the path class that the
+ECO rounds already chase (Timing closure through routing, post-route ECO): each round repairs
+on the previous round's wires and then routes the whole design again, and here the second
+round's new routes undid its repair. Sign-off's skew figure did not move, although the
+register spread at the tree stage halved, and the copies' weak outputs doubled the worst
+clock-pin slew and raised the power by 2.8 mW. The own scripts were stopped before they finished.
 
 Decision
 --------
 
-The committed tree stays. None of the eight finished tries narrowed the register spread by more than
-0.06 ns, so none was taken through routing and sign-off. Not tried: copies of the gates for
-registers grouped by place with twins shared among nearby copies, which needs a twin of its
-own per group of eight copies and the whole flow and sign-off run again.
+The change was reverted (commit 3a50b80), and the signed-off database of commit 298f04c,
+kept aside during the run, was put back in the build folder. A third ECO round could have
+recovered the 0.236 ns, but the tree gave no sign-off figure that was better, and a further
+round of whole-design routing would move other paths across the SRAM block as well. The
+committed tree stays, and the spread stays an open item.

@@ -37,3 +37,5 @@ cts_gated_6,2026-12-24,0c445dc,3,7_cts,0.091,0.000,0.036,,,,,"runs/flow_cts_gate
 cts_gated_7,2026-12-24,0c445dc,3,7_cts,0.053,0.000,0.028,,,,,"runs/flow_cts_gated_skew.rst: as 6, copies on twins one level up; spread 0.809 ns; not kept"
 cts_gated_8,2026-12-24,0c445dc,3,7_cts,0.099,0.000,0.037,,,,,"runs/flow_cts_gated_skew.rst: as 7, at most four registers a copy, 295 copies; spread 0.906 ns; not kept"
 cts_gated_9,2026-12-24,0c445dc,3,7_cts,,,,,,,,"runs/flow_cts_gated_skew.rst: copies for registers grouped by place; stopped after 368 copies, no free leaf branch left"
+cts_gated_10,2026-12-24,8226731,3,signoff,-0.236,-2.604,0.037,0,0,636971,53.4,"runs/flow_cts_gated_skew.rst: gate copies on shared twins, tree-stage spread 0.371 ns; SIGNOFF FAIL in slack, sign-off skew 0.758 ns, clock slew 107.3 ps; reverted"
+cts_gated_11,2026-12-24,8226731,3,7_cts,0.059,0.000,0.036,,,,,"runs/flow_cts_gated_skew.rst: as 10 with up to six registers within 60 um, 339 copies; spread 0.413 ns; not kept"

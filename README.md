@@ -69,6 +69,6 @@ An uninterrupted `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit
 
 ## Open items
 
-- The `core_clk` tree's latency spreads over 0.75 ns at the slow corner (sign-off `clocks`, skew figure), within the port-skew limits; the worst setup path keeps 0.099 ns. The 867 configuration registers behind the 45 clock gates come on average 0.56 ns after the rest at the tree stage, one gate and its own small tree later. Nine changes of the tree stage, copies of the gates at their registers among them, did not narrow it by more than 0.06 ns (runs/flow_cts_gated_skew.rst), and the committed tree stays.
+- The `core_clk` tree's latency spreads over 0.75 ns at the slow corner (sign-off `clocks`, skew figure), within the port-skew limits; the worst setup path keeps 0.099 ns. The 867 configuration registers behind the 45 clock gates come on average 0.56 ns after the rest at the tree stage, one gate and its own small tree later. Of eleven changes to the tree stage, one (copies of the gates at their register groups) halved that spread and was taken through the whole flow, but sign-off's skew figure read 0.758 ns, the clock slew doubled and setup missed by 0.236 ns after the ECO rounds' rerouting, so it was reverted (runs/flow_cts_gated_skew.rst).
 - The tree and global-route stage scripts time `trg_data` hold with both corners in one session, which reads about -2.3 ns. `make stage_reports` times those checkpoints one corner a session, as sign-off does, and gives `trg_data` hold +2.0 ns or more everywhere; its only misses there are the chain heads' scan inputs in `func` and `bist` (-1.90 ns at slow), which the second ECO round gates (runs/flow_stage_reports.rst).
 - The ECO stages take up every signal wire and route the whole design again, because the resizer of this OpenROAD fails on the routed database as it stands (runs/flow_closure.rst). Each round therefore changes the routes of nets that it did not touch; the second round absorbs that here.
