@@ -1,12 +1,12 @@
 Clock tree: the late gated registers
 ====================================
 
-The routed design's ``core_clk`` latency spreads over 0.753 ns at the slow corner (sign-off
+The signed-off design's ``core_clk`` latency spreads over 0.753 ns at the slow corner (sign-off
 ``clocks``). These runs found its cause and tried eleven changes to remove it. Each run rebuilt
 ``7_cts`` from the committed ``6_detail_place`` checkpoint with a changed copy of flow/cts.tcl
 (4 threads, 2 to 5 minutes each), and the clock arrival at every ``core_clk`` register was read
-on the result with placement parasitics, ``func`` constraints, slow corner, rising edges. Only
-the tenth change was committed.
+on the result with placement parasitics, ``func`` constraints, slow corner, rising edges. The
+tenth was taken through the whole flow and sign-off, and then reverted.
 
 Cause
 -----
