@@ -72,3 +72,4 @@ An uninterrupted `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit
 - The `core_clk` tree's latency spreads over 0.75 ns at the slow corner (sign-off `clocks`, skew figure), within the port-skew limits; the worst setup path keeps 0.099 ns. The 867 configuration registers behind the 45 clock gates come on average 0.56 ns after the rest at the tree stage, one gate and its own small tree later. Of eleven changes to the tree stage, one (copies of the gates at their register groups) halved that spread and was taken through the whole flow, but sign-off's skew figure read 0.758 ns, the clock slew doubled and setup missed by 0.236 ns after the ECO rounds' rerouting, so it was reverted (runs/flow_cts_gated_skew.rst).
 - The tree and global-route stage scripts time `trg_data` hold with both corners in one session, which reads about -2.3 ns. `make stage_reports` times those checkpoints one corner a session, as sign-off does, and gives `trg_data` hold +2.0 ns or more everywhere; its only misses there are the chain heads' scan inputs in `func` and `bist` (-1.90 ns at slow), which the second ECO round gates (runs/flow_stage_reports.rst).
 - The ECO stages take up every signal wire and route the whole design again. The first tries failed in the resizer on the routed database (runs/flow_closure.rst); a later try that kept the wires and loaded the stored guides repaired as the stage does, but the detailed router stopped on pins without access point (DRT-1231), on nets it had kept and again on nets taken up for it, in each of nine attempts (runs/flow_eco_incremental.rst). Each round therefore changes the routes of nets that it did not touch; the second round absorbs that here.
+- Five mutants survive in sign-off's draws (commit 298f04c): the BIST guard count running two cycles longer (rtl/mbist.sv), the test-mode reset bypass stuck off on recognizer 0 (rtl/rst_ctrl.sv), the command word loaded while the ring is idle (rtl/cfg_regs.sv), a log address changed while its memory is disabled (rtl/edge_log.sv), and recognizer 3's stage valid flag without reset (rtl/word_rec.sv). Each was traced through the RTL and changes nothing that the pins and registers can show under the specification: the BIST duration is not specified, the bypass differs only in the two cycles after a test-mode reset release, before any word can reach the recognizer, the command word is loaded again in the cycle the command is taken, the address is loaded again in every cycle that enables the memory, and the flag loads 0 from its idle input while the core clock runs in reset. No test can catch them, so they stay listed (runs/bench_first_pass.rst).
