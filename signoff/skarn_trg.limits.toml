@@ -113,3 +113,9 @@ max = 1.0
 [[goal]]
 figure = "bench_max_trigger_latency_cycles"
 max = 12
+
+# Die outline at RTL freeze: a 1,391.04 um square core at 53% utilization inside the pad ring,
+# 2,116.80 um square (4,480,842 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 4481000
