@@ -25,7 +25,7 @@ SYNTH_INPUTS = flow/synth.tcl design.json $(RTL_FILES) \
     THREADS=$(THREADS) $(DESIGN_TOP) $(SYNTH_PERIOD_PS) $(DONT_USE_CELLS) \
     $(TIEHI_CELL) $(TIELO_CELL) $(SLOW_LIBS)
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pad_ring.tcl flow/macros.tcl $(OPEN_SCRIPT) \
-    $(TECH_LEF) $(CELL_LEFS) $(CORE_UTILIZATION) $(TREE_REPAIR_AREA_UM2) \
+    $(TECH_LEF) $(CELL_LEFS) $(CORE_SIDE_UM) $(DIE_SIDE_UM) $(CORE_UTILIZATION) $(TREE_REPAIR_AREA_UM2) $(UTILIZATION_TOLERANCE) \
     $(IO_LENGTH) $(BONDPAD_SIZE) $(SEALRING_OFFSET) $(CORE_RING_BAND) \
     $(KEEPOUT_FRACTION) $(SRAM_WEST_CHANNEL) $(SRAM_ROW_CHANNEL) \
     $(SRAM_COLUMN_GAP) $(SRAM_HALO)
@@ -53,7 +53,7 @@ REPORT_INPUTS = flow/report.tcl $(OPEN_SCRIPT) constraints/func.sdc $(REPORT_COR
     $(SIGNAL_MIN_LAYER) $(SIGNAL_MAX_LAYER)
 
 .PHONY: flow synth floorplan scan_replace pdn place detail_place cts global_route detail_route eco final route_reports eco_reports reports \
-    image routed_image congestion ir_estimate check_floorplan check_floorplan_cases shell times clean_flow FORCE
+    image routed_image congestion ir_estimate check_floorplan check_floorplan_cases check_outline_cases shell times clean_flow FORCE
 
 flow: reports image ir_estimate check_floorplan times
 
@@ -260,6 +260,25 @@ check_floorplan_cases: $(FLOW_DIR)/6_detail_place.odb
 	    grep "caught by" $(LOG_DIR)/check_$$(basename $$case .tcl).log; \
 	done
 
+# The floorplan stage must stop on a netlist that no longer fits the frozen outline. Each case
+# runs the stage in a folder of its own, on the synthesized netlist, and must fail with that error.
+OUTLINE_CASE_DIR = build/cases/outline
+check_outline_cases: $(FLOW_DIR)/1_synth.v
+	@rm -rf $(OUTLINE_CASE_DIR) && mkdir -p $(OUTLINE_CASE_DIR)/reports
+	@ln -s $(abspath $(FLOW_DIR))/1_synth.v $(OUTLINE_CASE_DIR)/1_synth.v
+	@for case in tests/cases/outline_*.tcl; do \
+	    echo "check_outline_cases: $$case"; \
+	    log=$(OUTLINE_CASE_DIR)/$$(basename $$case .tcl).log; \
+	    if FLOW_DIR=$(OUTLINE_CASE_DIR) REPORT_DIR=$(OUTLINE_CASE_DIR)/reports CASE=$$case \
+	        openroad -no_init -no_splash -exit -threads $(THREADS) flow/floorplan.tcl > $$log 2>&1; then \
+	        echo "check_outline_cases: $$case was not caught"; exit 1; \
+	    fi; \
+	    grep -q "the outline no longer fits this netlist" $$log \
+	        || { echo "check_outline_cases: $$case failed for another reason"; tail -5 $$log; exit 1; }; \
+	    grep "estimated final utilization" $$log; \
+	    echo "check_outline_cases: $$case caught by the floorplan stage's utilization stop"; \
+	done
+
 # Session on a checkpoint, for looking around: make shell CHECKPOINT=4_pdn
 CHECKPOINT ?= 6_detail_place
 export CHECKPOINT SCRIPT
@@ -285,7 +304,7 @@ FORCE:
 CI_DIR = build/ci
 .PHONY: ci ci_function ci_early
 
-ci: ci_function detail_place check_floorplan check_floorplan_cases ci_early
+ci: ci_function detail_place check_floorplan check_floorplan_cases check_outline_cases ci_early
 
 ci_function:
 	signoff lock

@@ -95,11 +95,13 @@ The core is square. Its side C is set so that the final routed layout holds 53% 
 
 The pad ring takes 180 um of I/O cell, 70 um of bond pad and 70 um of seal-ring offset on each side, and the core ring about 40 um, so the die side is about C + 720 um = 2,150 um. Seventeen pads a side need about 2,000 um, so the die is set by the core.
 
-The floorplan script repeats this derivation from the synthesized netlist. The first routed run (commit 1d212b1) held 1,016,500 um2 of cells and SRAMs, 51.4% of a core of 1,406.40 by 1,406.16 um that an allowance of 90,000 um2 had sized, so the growth from the synthesized cells with scan twins to the routed layout is 60,000 um2. With that allowance, the netlist of commit 31299f5 (495,734 um2 of cells, 68,599 um2 for the scan twins of 4,726 flops) and 395,908 um2 of SRAM give:
+The derivation below set the outline, which is frozen from then on: flow/settings.mk gives the core side (``CORE_SIDE_UM``) and the die side (``DIE_SIDE_UM``), and the floorplan stage takes them as they are. The first routed run (commit 1d212b1) held 1,016,500 um2 of cells and SRAMs, 51.4% of a core of 1,406.40 by 1,406.16 um that an allowance of 90,000 um2 had sized, so the growth from the synthesized cells with scan twins to the routed layout is 60,000 um2. With that allowance, the netlist of commit 31299f5 (495,734 um2 of cells, 68,599 um2 for the scan twins of 4,726 flops) and 395,908 um2 of SRAM give:
 
    C = sqrt(1,020,241 / 0.53) = 1,387.4 um
 
 set on the site and row grids to 1,391.04 by 1,391.04 um (1,934,992 um2). The die is 2,116.80 um a side, an outline of (0, 0) to (2,116.80, 2,116.80) um and 4,480,842 um2. The final routed layout of that floorplan holds 53.3% (636,259 um2 of cells and 395,908 um2 of SRAM, sign-off run of commit 298f04c).
+
+The floorplan stage still sums the netlist as above and prints the utilization that it estimates on the frozen core (52.7% for the netlist of commit 31299f5). It stops with an error when that estimate lies more than 2.0 points from 53%, the same tolerance as the layout check's utilization item, since the outline then no longer suits the netlist and would have to be derived again. It also stops when the core side is off the site grid or the die leaves the pad ring less than its 362.88 um margin. ``make check_outline_cases`` runs the stage on two bad netlists in tests/cases, one grown by a copy of every fifth cell (58.6%) and one without an SRAM (50.2%), and each must stop on that error; CI runs it.
 
 The north-east corner of the core, C/5 each way, is kept free of cells, routing and straps for the wafer-sort process monitor. The input port and FIFO write side sit in the south-west corner by ``din_clk`` and both input rows. The edge pipeline runs from there toward the middle, where the compare banks and recognizers sit together, with the sequencer east of them and ``trg_out`` by the trigger pads in the middle of the east edge. The SRAMs stand along the north edge in two columns of four, pins facing south, from a 60 um channel at the west edge; each row stands over a 50 um channel for its log writers, read registers and hold cells. ``ring_if`` sits in the column between the SRAM block and the keep-out. A 40 um corridor between the two SRAM columns carries the nets of the log channels south; without it global routing overflowed over the macros, which block Metal2 and Metal4. The block is then 933.6 um wide and leaves 179.0 um to the keep-out.
 

@@ -12,6 +12,12 @@ read_verilog $flow_dir/1_synth.v
 link_design $::env(DESIGN_TOP)
 set block [ord::get_db_block]
 
+# Apply a deliberate fault from a test case
+if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
+    puts "floorplan: applying $::env(CASE)"
+    source $::env(CASE)
+}
+
 # Sum the synthesized areas
 proc gcd {a b} {
     while {$b != 0} {
@@ -51,27 +57,44 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [microns [$site getWidth]]
 set site_height [microns [$site getHeight]]
 
-# Derive the core side
+# The outline is frozen: the core side and the die come from flow/settings.mk, and the netlist
+# is judged on them. The estimate of the final utilization adds the scan twins and the growth
+# from the tree, repair and hold cells to the synthesized cells; the run stops when it leaves
+# the layout check's tolerance around the target.
 set tree_area $::env(TREE_REPAIR_AREA_UM2)
 set total_area [expr {$cell_area + $scan_area + $tree_area + $sram_area}]
-set side [expr {sqrt($total_area / $::env(CORE_UTILIZATION))}]
-set core_height [expr {ceil($side / $site_height) * $site_height}]
-set core_width [expr {ceil($core_height / $site_width) * $site_width}]
+set core_width $::env(CORE_SIDE_UM)
+set core_height $::env(CORE_SIDE_UM)
+set die_side $::env(DIE_SIDE_UM)
+set core_area [expr {$core_width * $core_height}]
+set target [expr {100 * $::env(CORE_UTILIZATION)}]
+set utilization [expr {100 * $total_area / $core_area}]
 puts "floorplan: standard cells      [format %9.0f $cell_area] um2"
 puts "floorplan: scan twins of [format %5d $flop_count] flops [format %7.0f $scan_area] um2"
 puts "floorplan: tree, repair, hold  [format %9.0f $tree_area] um2"
 puts "floorplan: SRAM                [format %9.0f $sram_area] um2"
-puts "floorplan: C = sqrt([format %.0f $total_area] / $::env(CORE_UTILIZATION)) = [format %.1f $side] um,\
-      snapped to [format %.2f $core_width] x [format %.2f $core_height] um"
+puts "floorplan: frozen core [format %.2f $core_width] x [format %.2f $core_height] um ([format %.0f $core_area] um2),\
+      estimated final utilization [format %.1f $utilization]%, target $target% +/- $::env(UTILIZATION_TOLERANCE) points"
+if {abs($utilization - $target) > $::env(UTILIZATION_TOLERANCE)} {
+    error "floorplan: the netlist fills the frozen core to [format %.1f $utilization]%, more than\
+        $::env(UTILIZATION_TOLERANCE) points from $target%; the outline no longer fits this netlist"
+}
 
-# Derive the die from the pad ring, with the core corner on both the site and the row grid
+# The core corner sits on both the site and the row grid, and the pad ring fits around the core
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
+    abs($core_height / $site_height - round($core_height / $site_height)) > 1e-6} {
+    error "floorplan: the core side $core_width um is not on the site grid ($site_width x $site_height um)"
+}
 set pad_depth [expr {$::env(IO_LENGTH) + $::env(BONDPAD_SIZE) + $::env(SEALRING_OFFSET)}]
 set grid [expr {$site_width * $site_height / [gcd [dbu $site_width] [dbu $site_height]] * [dbu 1]}]
-set margin [expr {ceil(($pad_depth + $::env(CORE_RING_BAND)) / $grid) * $grid}]
-set die_side [expr {$core_width + 2 * $margin}]
+set margin [expr {($die_side - $core_width) / 2}]
+set margin_min [expr {ceil(($pad_depth + $::env(CORE_RING_BAND)) / $grid) * $grid}]
 set pad_limited [expr {17 * 80 + 2 * $pad_depth}]
-puts "floorplan: die = C + 2 x ($::env(IO_LENGTH) + $::env(BONDPAD_SIZE) + $::env(SEALRING_OFFSET) + $::env(CORE_RING_BAND)\
-      to the next [format %.2f $grid] um) = [format %.2f $die_side] um; 17 pads a side need $pad_limited um"
+puts "floorplan: die [format %.2f $die_side] um square ([format %.0f [expr {$die_side * $die_side}]] um2), core margin\
+      [format %.2f $margin] um; the pad ring and core ring need [format %.2f $margin_min] um, 17 pads a side $pad_limited um"
+if {abs($margin / $grid - round($margin / $grid)) > 1e-6 || $margin < $margin_min} {
+    error "floorplan: the die of $die_side um does not leave the pad ring a margin on the [format %.2f $grid] um grid"
+}
 if {$die_side < $pad_limited} {
     error "floorplan: the pad ring does not fit around the core"
 }

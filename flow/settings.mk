@@ -31,7 +31,10 @@ export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner \
 export TIEHI_CELL = sg13g2_tiehi L_HI
 export TIELO_CELL = sg13g2_tielo L_LO
 
-# Floorplan
+# Floorplan: the outline frozen at the RTL freeze (doc/plan.rst gives its derivation). The
+# floorplan stage judges each netlist on it against the utilization target and its tolerance.
+export CORE_SIDE_UM = 1391.04
+export DIE_SIDE_UM = 2116.80
 export CORE_UTILIZATION = 0.53
 # Growth from the synthesized cells with scan twins to the final routed layout: the first
 # routed run measured 60,000 um2 (1,016,500 um2 of cells and SRAMs, against an estimate of
@@ -75,7 +78,7 @@ export SCAN_OUTPUTS = trg_clk trg_data[0] trg_data[1] trg_data[2] trg_data[3] tr
 export SIGNAL_MIN_LAYER = Metal2
 export SIGNAL_MAX_LAYER = Metal5
 
-# Floorplan check: placed utilization plus the tree and repair allowance, against the target
+# Floorplan stage and floorplan check: utilization with the tree and repair allowance, against the target
 export UTILIZATION_TOLERANCE = 2.0
 
 # Clock tree: the Liberty fanout limit of 8 binds the leaves, and the root needs a buffer distance

@@ -40,6 +40,7 @@ You need the installed tools: Yosys (with read_slang), OpenROAD, Verilator, Icar
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, design, testbench, coverage and mutants through `signoff`, the flow through detailed placement, `signoff --early` and the floorplan check with its fault cases |
+| `make check_outline_cases` | the floorplan stage on two netlists that no longer fit the frozen outline, each of which must stop it |
 | `make place` | synthesis, floorplan, scan, power grid and placement of the full design |
 | `make final` | the flow to the routed, repaired database `build/flow/final.odb` with its DEF and netlists |
 | `make gds` | the GDS with seal ring and fill, `build/flow/final.gds` |
