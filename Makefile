@@ -45,9 +45,9 @@ GLOBAL_ROUTE_INPUTS = flow/global_route.tcl $(OPEN_SCRIPT) $(FLOW_SDC) constrain
     THREADS=$(THREADS) $(FAST_LIBS) $(SIGNAL_MIN_LAYER) $(SIGNAL_MAX_LAYER) $(GRT_LAYER_ADJUSTMENTS) $(HOLD_MARGIN) \
     $(GRT_SLEW_MARGIN) $(GRT_CAP_MARGIN)
 DETAIL_ROUTE_INPUTS = flow/detail_route.tcl $(OPEN_SCRIPT) $(FLOW_SDC) constraints/func.sdc \
-    THREADS=$(ROUTE_THREADS) $(FAST_LIBS) $(SIGNAL_MIN_LAYER) $(SIGNAL_MAX_LAYER) $(FILL_CELLS) $(RC_SPREAD)
+    THREADS=$(ROUTE_THREADS) $(FAST_LIBS) $(SIGNAL_MIN_LAYER) $(SIGNAL_MAX_LAYER) $(DECAP_CELLS) $(FILL_CELLS) $(RC_SPREAD)
 ECO_INPUTS = flow/eco.tcl $(OPEN_SCRIPT) $(FLOW_SDC) constraints/func.sdc \
-    THREADS=$(ROUTE_THREADS) $(FAST_LIBS) $(SIGNAL_MIN_LAYER) $(SIGNAL_MAX_LAYER) $(FILL_CELLS) \
+    THREADS=$(ROUTE_THREADS) $(FAST_LIBS) $(SIGNAL_MIN_LAYER) $(SIGNAL_MAX_LAYER) $(DECAP_CELLS) $(FILL_CELLS) \
     $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(GRT_LAYER_ADJUSTMENTS) $(RC_SPREAD) $(GRT_SLEW_MARGIN) $(GRT_CAP_MARGIN) $(SRAM_PIN_BUFFER) $(SRAM_PIN_SLEW)
 REPORT_INPUTS = flow/report.tcl $(OPEN_SCRIPT) constraints/func.sdc $(REPORT_CORNER) \
     $(SIGNAL_MIN_LAYER) $(SIGNAL_MAX_LAYER)
@@ -180,7 +180,17 @@ handoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds flow/handoff.tcl
 	    MODE=$${view%_*} CORNER=$${view#*_} HANDOFF_DIR=$(HANDOFF_DIR) SPEF_STAGE=$(HANDOFF_SPEF_STAGE) \
 	        $(call OPENROAD,handoff_$$view,1) flow/handoff.tcl || exit 1; \
 	done
+	PINOUT_FILE=$(HANDOFF_DIR)/pinout.rst $(call OPENROAD,handoff_pinout,1) flow/pinout.tcl
+	@cmp -s $(HANDOFF_DIR)/pinout.rst doc/pinout.rst \
+	    || { echo "handoff: doc/pinout.rst differs from the routed database, run make pinout"; \
+	         diff doc/pinout.rst $(HANDOFF_DIR)/pinout.rst | head -20; exit 1; }
+	@echo "handoff: doc/pinout.rst matches the routed database"
 	ls -l $(HANDOFF_DIR)
+
+# Pinout page, generated from the routed database and committed
+.PHONY: pinout
+pinout: $(FLOW_DIR)/final.odb flow/pinout.tcl
+	PINOUT_FILE=doc/pinout.rst $(call OPENROAD,pinout,1) flow/pinout.tcl
 
 # Timing of the tree and global-route checkpoints, each mode and corner in a session of its own
 STAGE_REPORTS = $(foreach stage,7_cts 8_grt,$(foreach mode,func shift bist,$(foreach corner,slow typ fast,$(REPORT_DIR)/$(stage)_$(mode)_$(corner).rpt)))
@@ -322,7 +332,7 @@ include scripts/checks.mk
 # GDS with seal ring and fill
 include flow/gds.mk
 
-# Sign-off: the whole flow to GDS, then the sign-off command and the project's own scripts.
+# Sign-off: the whole flow to GDS, then the sign-off command, the project's own scripts and the hand-off views.
 # Every step runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_ARGS ?=
 .PHONY: signoff own_checks
@@ -334,5 +344,6 @@ signoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	@status=0; \
 	signoff run signoff/skarn_trg.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own_checks || status=1; \
-	echo "signoff: sign-off command and own scripts finished, status $$status"; \
+	$(MAKE) handoff || status=1; \
+	echo "signoff: sign-off command, own scripts and hand-off views finished, status $$status"; \
 	exit $$status

@@ -148,6 +148,7 @@ def read_design(path, nets, keepout_fraction):
         "keepout": (core[2] - keepout_width, core[3] - keepout_height, core[2], core[3]),
         "srams": [],
         "pads": [],
+        "bonds": {},
         "nets": {},
     }
     for inst in block.getInsts():
@@ -156,6 +157,11 @@ def read_design(path, nets, keepout_fraction):
             design["srams"].append(microns_box(inst.getBBox(), dbu))
         elif master.isPad() and master.getType() != "PAD_SPACER":
             design["pads"].append((microns_box(inst.getBBox(), dbu), master.getName()))
+        if master.getName().startswith("bondpad"):
+            iterm = inst.findITerm("pad")
+            if iterm is not None and iterm.getNet() is not None:
+                design["bonds"].setdefault(iterm.getNet().getName(), []).append(
+                    (microns_box(inst.getBBox(), dbu), inst.getName().removeprefix("IO_BOND_")))
 
     for name in nets:
         net = block.findNet(name)
@@ -536,6 +542,20 @@ def main():
         top = max(judged, key=lambda segment: segment[2])
         density_map(os.path.join(arguments.out, f"{name}_current_density.png"), design, name, judged, arguments.limit,
                     f"{name} current density at {arguments.scale:.2f}x workload, worst {top[2]:.2f} of the DC limit")
+
+        # Current of each supply pad: the segments that leave its bond pad, at the workload
+        bonds = sorted(design["bonds"].get(name, []), key=lambda bond: bond[1])
+        if not bonds:
+            failures.append(f"{name}: no bond pad on the net")
+        total = 0.0
+        tell(f"{name} current of each supply pad at the workload")
+        for box, pad in bonds:
+            current = sum(abs(row[6]) for row in rows if inside(box, row[1], row[2]) != inside(box, row[4], row[5]))
+            total += current
+            tell(f"    {pad:<16} bond pad at ({(box[0] + box[2]) / 2:7.2f}, {(box[1] + box[3]) / 2:7.2f}) {current * 1000:7.2f} mA")
+            if current <= 0.0:
+                failures.append(f"{name} pad {pad} carries no current")
+        tell(f"    {'all pads':<16} {'':<29} {total * 1000:7.2f} mA")
 
         # Static drop at each pin
         pins = read_table(os.path.join(arguments.ir, f"{name}.voltage.csv"), VOLTAGE_COLUMNS, {3, 4, 5})

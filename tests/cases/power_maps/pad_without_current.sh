@@ -1,0 +1,23 @@
+#!/bin/sh
+# The VDD segments at the south-east core pad's bond pad carry no current
+# expect: power_maps: FAIL VDD pad u_pad_vdd_e0 carries no current
+set -e
+mkdir -p "$CASE_DIR/ir"
+python3 - "$POWER_MAPS_IR/VDD.current.csv" "$CASE_DIR/ir/VDD.current.csv" <<'PYTHON'
+import sys
+source, target = sys.argv[1:]
+lines = open(source).read().splitlines()
+cleared = 0
+for number, line in enumerate(lines[1:], 1):
+    fields = line.split(",")
+    if any(1976 <= float(fields[x]) <= 2046 and 328 <= float(fields[x + 1]) <= 398 for x in (1, 4)):
+        fields[6] = "0.000e+00"
+        lines[number] = ",".join(fields)
+        cleared += 1
+if cleared == 0:
+    sys.exit("pad_without_current: no segment at the bond pad")
+open(target, "w").write("\n".join(lines) + "\n")
+print(f"pad_without_current: {cleared} segments cleared")
+PYTHON
+cp "$POWER_MAPS_IR/VDD.voltage.csv" "$CASE_DIR/ir/"
+exec $POWER_MAPS_RUN --ir "$CASE_DIR/ir" --out "$CASE_DIR/maps"
