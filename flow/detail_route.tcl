@@ -18,10 +18,6 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Place decap cells before routing. Put in after the routes, their Metal1 meets the routed pins.
-filler_placement -prefix DECAP_ $::env(DECAP_CELLS)
-global_connect
-
 # Route on the global route's guides
 set_routing_layers -signal $::env(SIGNAL_MIN_LAYER)-$::env(SIGNAL_MAX_LAYER)
 detailed_route \
@@ -39,7 +35,7 @@ for {set round 1} {$round <= 5} {incr round} {
     detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
-# Fill the rest of the rows once the diodes stand
+# Fill the rows with decap cells once the diodes stand, and the narrow gaps with plain fill
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -200,10 +200,6 @@ foreach inst [$block getInsts] {
 # Route the repairs into the guides, then every net in detail
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
-
-# Place decap cells before routing, as in the detailed route stage
-filler_placement -prefix DECAP_ $::env(DECAP_CELLS)
-global_connect
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Repair antennas on the new wires

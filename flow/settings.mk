@@ -111,11 +111,9 @@ export SRAM_PIN_SLEW = 0.3
 # are the only horizontal layers in the channels between the SRAM rows, so they are derated least.
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.1
 
-# Detailed route: decap cells go into every gap of eight sites or more before the router runs,
-# so that it routes around their Metal1; the narrower gaps stay free for antenna diodes and
-# take plain fill after routing
-export DECAP_CELLS = sg13g2_decap_8
-export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# Detailed route: the rows are filled after routing, with decap cells wherever four sites or more
+# are free, and plain fill in the narrower gaps
+export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Reports
 export REPORT_CORNER = slow_1p08V_125C
