@@ -91,12 +91,12 @@ The plan was reviewed against the requirements before design work began, by work
      - Channel 3 steady at 1 across an acquisition soft reset: the cleared pipeline saw a rising edge at time 0 whose record stayed valid, and a setup violation fired although the channel never moved. Records from before a gap survived likewise.
      - serious
      - The first word after a reset or a gap primes every history with its sample 0 levels and gives no edge at sample 0; an arm clears every edge record.
-     - ``test=resets``: steady channel across an acquisition reset.
+     - ``test=resets``: steady channel across an acquisition reset and across ``rst_n``, and a clock edge just before an arm with a hold window of 4,095. ``test=overflow``: the gap word primes the filter.
    * - R3
      - An input-port soft reset while armed and empty: the write pointer and input-ready resolved a core cycle apart, so the core read an old word; with ``din_clk`` stopped across a soft reset the core read 13 stale words.
      - serious
      - Either soft reset closes the read side at once from its control bit; the read side reopens only after synchronized input-ready has been seen low and then high.
-     - ``test=resets``: soft resets in mid-traffic and with ``din_clk`` stopped.
+     - ``test=resets``: soft resets in mid-traffic and with ``din_clk`` stopped. A read side that closes one cycle late is not seen, since the specification does not fix the cycle in which a ring write takes effect (listed among the open items).
    * - R4
      - An arm written in the frame after a BIST start ran acquisition while the macros were on their BIST port, so the log was lost without an error.
      - moderate

@@ -1567,6 +1567,40 @@ module skarn_tb;
     end
     write_register(ADDRESS_GLITCH, 0);
 
+    note("steady channel at 1 across rst_n with din_clk running: the first word primes and gives no edge");
+    settle_levels(16'h0008);
+
+    // Keep din_clk running through the reset pulse
+    hold_words(100);
+    wait_ns(300.0);
+    chip_reset();
+    hold_words(40);
+    quiet();
+    resync(levels_now);
+    write_register(ADDRESS_CHANNEL_ENABLE, 32'h0008);
+    set_unit(0, 0, 0, 1, 4095, 0);
+
+    // Read the first violation while stopped, because the arm would clear a false record from the first word
+    wave_start(20);
+    wave_level(0, 7, 1);
+    wave_send();
+    hold_words(4);
+    quiet();
+    model_says(!model.first_valid[0], "a channel steady across rst_n gives no setup violation while stopped");
+    check_results();
+
+    // Repeat the clock edge armed
+    set_step(0, 8, 1);
+    settle_levels(16'h0008);
+    arm();
+    wave_start(20);
+    wave_level(0, 7, 1);
+    wave_send();
+    hold_words(4);
+    quiet();
+    check_results();
+    expect_trigger(0, 0, "steady channel across rst_n");
+
     note("edge records from before a gap do not survive the next arm");
     write_register(ADDRESS_CHANNEL_ENABLE, 32'h0020);
     set_unit(0, 0, 0, 1, 4095, 0);
@@ -1592,6 +1626,36 @@ module skarn_tb;
     quiet();
     check_results();
     expect_trigger(0, 0, "record from before the gap");
+
+    note("clock record from before the arm: hold 4,095, clock edge just before the arm word, data edge just after");
+    set_unit(0, 0, 0, 1, 0, 4095);
+    set_step(0, 9, 1);
+    for (int late = 0; late < 2; late++) begin
+      int clock_at = late ? 11 : 6;
+      string label = late ? "clock at the last sample before the arm word, data at its sample 0"
+                          : "clock 6 samples before the arm word, data 7 samples after its sample 0";
+      note(label);
+      settle_levels(0);
+
+      // Make the last word of this wave the arm word, since it waits in the input register for the next din_clk edge
+      wave_start(14);
+      wave_level(0, clock_at, 1);
+      if (late) wave_toggle(5, 12);
+      wave_send();
+      arm();
+
+      // Follow with a clock and data pair after the arm, which must flag
+      wave_start(40);
+      if (!late) wave_toggle(5, 5);
+      wave_level(0, 20, 0);
+      wave_level(0, 24, 1);
+      wave_toggle(5, 30);
+      wave_send();
+      hold_words(4);
+      quiet();
+      check_results();
+      expect_trigger(1, wave_origin + 30, label);
+    end
 
     note("core_clk started late after rst_n: not ready, and no stale command executes");
     quiet();
