@@ -1,31 +1,109 @@
 Integration notes
 =================
 
-SKARN-TRG is delivered as one flat block with its pad ring, so you place the whole die and join it to the package. This page lists what you need beyond the interface specification.
+SKARN-TRG is delivered as one flat die with its 67-pad ring, so you place the whole die and bond it to the package. The die is 2,116.80 um square (4,480,842 um2) around a 1,391.04 um square core. This page gives what you need beyond the interface specification: the views, the pads, power-up, clocks, the configuration ring, test, power and the open items. The pinout page gives every bond pad's coordinates, generated from the routed database.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the signed-off database to build/handoff/, and ``make signoff`` runs it after the sign-off command and the project's own scripts. The views come from the routed, repaired and filled database ``final.odb`` and the wires extracted after the second ECO round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Corner or mode
+     - Use
+     - Read or checked by
+   * - ``skarn_trg.gds``
+     - all
+     - layout with seal ring, decap and fill, for the mask data
+     - sign-off's ``drc`` (the kit's rules and density) and ``lvs`` read this file
+   * - ``skarn_trg.lef``
+     - all
+     - abstract for placing the die in a package or a larger assembly, signal pins on Metal5 over the bond pads
+     - nothing
+   * - ``skarn_trg_slow.lib``
+     - ``func``, slow
+     - timing model for timing the die at the board or in a test set-up
+     - nothing
+   * - ``skarn_trg_typ.lib``
+     - ``func``, typ
+     - as above
+     - nothing
+   * - ``skarn_trg_fast.lib``
+     - ``func``, fast
+     - as above, for hold
+     - nothing
+   * - ``skarn_trg_CORNER.spef``
+     - slow, typ, fast
+     - extracted wires with each corner's capacitance scale, for timing the netlist with your own tools
+     - the hand-off runs that write the timing models; sign-off extracts its own wires from the database with the same rules
+   * - ``skarn_trg.v``
+     - all
+     - gate-level netlist for simulation and equivalence
+     - ``make gls`` (scan shift, four-state reset and BIST) reads the flow's copy of it
+   * - ``skarn_trg_pg.v``
+     - all
+     - netlist with supply connections
+     - nothing
+   * - ``skarn_trg.def``
+     - all
+     - placed and routed design
+     - nothing; sign-off reads the database that it was written from
+   * - ``skarn_trg_MODE.sdc``
+     - ``func``, ``shift``, ``bist``
+     - constraints of each mode as the timing tool read them
+     - nothing; sign-off reads the project's own constraints
+   * - ``pinout.rst``
+     - all
+     - the pinout page, written again from the database
+     - ``make handoff`` compares it with the committed page and fails on any difference
+
+Each timing model is written in a session that holds only its own corner's libraries, so the fast model carries the fast corner's delays. The fast corner takes the SRAM's fast view at -55 C, the only fast view the kit has, with the standard cells at -40 C. The SDC files resolve the port budgets against the built clock tree.
 
 Pads
 ----
 
-The die is 2,116.80 um square (4.481 mm2) with 67 pads, 17 on the west, east and north sides and 16 on the south side, as the floorplan script places them:
+The pinout page lists all 67 pads with their cells, sides, positions and bond-pad centres, and the four corner cells. In short:
 
-====== ==========================================================================================
+====== ===================================================================================================
 Side   Pads, in order
-====== ==========================================================================================
-west   ``din_clk`` southmost, then ``din[0]`` to ``din[15]`` from south to north
+====== ===================================================================================================
+west   ``din_clk`` at the south end, then ``din[0]`` to ``din[15]`` from south to north
 south  ``din[16]`` to ``din[31]`` from west to east
-east   a core supply pair at the south-east end, ``rst_n``, the trigger bus (``trg_clk``, ``trg_data[6:0]``), the second core pair, ``test_mode``, ``scan_en``, the I/O supply pair
-north  a core supply pair at the north-west end, the other core and I/O pairs, then ``core_clk``, ``ring_clk``, ``ring_frame``, ``ring_din``, ``ring_dout`` east of the SRAM block
-====== ==========================================================================================
+east   a core supply pair at the south end, ``rst_n``, the trigger bus with ``trg_clk`` in its middle, the second core pair, ``test_mode``, ``scan_en``, an I/O supply pair
+north  three groups of a core pair and an I/O pair from the west end, then ``core_clk``, ``ring_clk``, ``ring_frame``, ``ring_din`` and ``ring_dout`` east of the SRAM block
+====== ===================================================================================================
 
-Supply enters only from the north and east sides. Inputs use ``sg13g2_IOPadIn``, the trigger bus ``sg13g2_IOPadOut30mA`` and ``ring_dout`` ``sg13g2_IOPadOut16mA``. Route ``trg_clk`` and ``trg_data`` on the board with equal lengths into the receiver, which samples on the rising edge of ``trg_clk``.
+Supply enters only from the north and east sides: five ``VDD`` and five ``VSS`` core pads at 1.2 V, and four ``IOVDD`` and four ``IOVSS`` pads for the 3.3 V I/O. Inputs use ``sg13g2_IOPadIn``, the trigger bus ``sg13g2_IOPadOut30mA`` and ``ring_dout`` ``sg13g2_IOPadOut16mA``. Route ``trg_clk`` and ``trg_data`` on the board with equal lengths to the receiver, which samples on the rising edge of ``trg_clk``.
 
-The north-east corner of the core, 278.40 by 279.72 um, holds no cell, wire or strap. It is kept for the wafer-sort process monitor.
+The north-east corner of the core, 278.40 by 279.72 um, holds no cell, wire or strap. It is kept for the wafer-sort process monitor. The pads beside it carry signals only, which reach the core through the band outside it.
 
-Timing at the pins
+Power-up and reset
 ------------------
 
+Hold ``rst_n`` low while the supplies ramp and the clocks start. ``rst_n`` is asynchronous and resets all three clock domains at once. Each domain leaves reset on its own clock, two cycles after ``rst_n`` rises, so keep ``rst_n`` low for at least 4 cycles of the slowest running clock (160 ns with a 25 MHz ring clock). A domain whose clock is stopped stays in reset until its clock runs.
+
+After reset the FIFO has dropped the words that arrived while it opened, so ``DROP_COUNT`` and ``STATUS.overflow`` are usually non-zero, and the first word written carries the gap bit. The first ring frame may begin after the third rising edge of ``ring_clk`` that follows the rise of ``rst_n``. Clear the status, write the configuration and arm through the ring.
+
+Clocks
+------
+
+The three pin clocks are unrelated to each other:
+
+============== ========== ===========================================================
+Clock          Period     Use
+============== ========== ===========================================================
+``core_clk``   7.2727 ns  processing, logs, sequencer and trigger bus (137.5 MHz)
+``din_clk``    10 ns      input sampling and the FIFO write side (100 MHz)
+``ring_clk``   40 ns      configuration ring (25 MHz)
+============== ========== ===========================================================
+
+``trg_clk`` is forwarded from ``core_clk`` divided by 2, so its period is normally 14.55 ns. ``trg_data`` changes on the ``core_clk`` edge 1.5 core cycles before the ``trg_clk`` rising edge that samples it. When the first beat of a trigger frame is loaded on an edge that does not fall 1.5 cycles before a ``trg_clk`` rising edge, ``trg_clk`` holds its level for one more core cycle, so that one period lasts three core cycles (21.8 ns). No ``trg_clk`` period is shorter than two core cycles and no high or low phase shorter than one (7.27 ns), so a receiver that takes 14.55 ns takes every period.
+
 ============================ ===================================================
-Interface                    Budget
+Interface                    Budget at the pins
 ============================ ===================================================
 ``din`` against ``din_clk``  1.0 ns to 4.5 ns after the rising edge
 ``trg_data`` at ``trg_clk``  5.8 ns output delay, 10 pF
@@ -33,43 +111,54 @@ Interface                    Budget
 ``ring_dout``                20 ns output delay
 ============================ ===================================================
 
-``rst_n`` is asynchronous. The three pin clocks are unrelated; ``trg_clk`` is generated inside.
+Configuration ring
+------------------
 
-Scan
+Chips chain by joining each ``ring_dout`` to the next chip's ``ring_din``, with ``ring_clk`` and ``ring_frame`` shared. A frame holds 48 bits for each chip in the chain, most significant bit first, and the first 48 bits sent reach the last chip. Keep ``ring_frame`` low for at least 8 ``ring_clk`` cycles between frames, so that each reply returns before the next frame shifts it out. The interface specification gives the command and reply words and the registers.
+
+Test
 ----
 
-Hold ``test_mode`` at 1 to test. Nine chains are stitched after placement, one set per clock domain, each clocked by its own pin clock:
+Hold ``test_mode`` at 1 to test. Nine scan chains are stitched after placement, one set per clock domain, each clocked by its own pin clock:
 
-======= ============ ========================== ==============================================
-Chain   Domain       Scan input                 Scan output
-======= ============ ========================== ==============================================
-0 to 6  ``core_clk`` ``din[0]`` to ``din[6]``   ``trg_clk``, ``trg_data[0]`` to ``trg_data[5]``
-7       ``din_clk``  ``din[7]``                 ``trg_data[6]``
-8       ``ring_clk`` ``din[8]``                 ``ring_dout``
-======= ============ ========================== ==============================================
+======= ============ ========== ========================== ==============================================
+Chain   Domain       Flops      Scan input                 Scan output
+======= ============ ========== ========================== ==============================================
+0 to 6  ``core_clk`` 608 or 609 ``din[0]`` to ``din[6]``   ``trg_clk``, ``trg_data[0]`` to ``trg_data[5]``
+7       ``din_clk``  349        ``din[7]``                 ``trg_data[6]``
+8       ``ring_clk`` 115        ``din[8]``                 ``ring_dout``
+======= ============ ========== ========================== ==============================================
 
-The chain lengths follow from placement (about 600 flops on each ``core_clk`` chain, 349 on ``din_clk`` and 115 on ``ring_clk`` in the current placement; ``make check_floorplan`` prints them). ``scan_en`` = 1 shifts at up to 25 MHz. The ``trg_clk`` divider is not in any chain. Each chain head takes its ``din`` pin through an AND gate with ``scan_en``, so that the pin reaches the flop's scan input only while shifting.
+``scan_en`` = 1 shifts, at up to 25 MHz on every clock. The ``trg_clk`` divider is in no chain. Each chain head takes its ``din`` pin through an AND gate with ``scan_en``, so that the pin reaches the flop's scan input only while shifting. ``make gls`` shifts a pattern through all nine chains of the routed netlist at 25 MHz, and ``build/flow/reports/scan_chains.rpt`` lists each chain's first and last flop.
 
-Sign-off
---------
+The memory BIST runs March C- with a solid and a checkerboard background on all eight SRAMs at once. Write ``COMMAND`` bit 2 (``bist_start``) through the ring while acquisition is stopped, wait for ``STATUS.bist_done`` (about 37 us), and read ``BIST_RESULT``, whose bits 7 to 0 flag the failing memories. A start while armed, or an arm while BIST runs, answers ``refused``. BIST leaves every log empty. ``make gls`` runs it on the routed netlist once on clean memories (``BIST_RESULT`` = 0) and once with a stuck bit in log 5 (0x20).
 
-The chip is one flat level, so sign-off timing is flat timing. ``signoff`` is run on ``signoff/skarn_trg.toml``. What is not met yet stands in ``signoff/pending``.
+Power
+-----
 
-Hand-off views
---------------
+The sign-off workload (``test=workload``, mode ``func``, typical corner) draws 63.6 mW, of which 11.0 mW is the pads' own and 52.6 mW the core's. It is an estimate, since the SRAMs' share (3.0 mW) comes from their Liberty model. At 1.2 V the core takes 43.8 mA through the five ``VDD`` pads and back through the five ``VSS`` pads, 8.8 mA a pad on average, and 54.8 mA at 1.25 times the workload, for which the grid is sized. Sign-off's static analysis splits that current unevenly between the pads, as below (``make power_maps``, positions as on the pinout page). The pad cells' LEF gives their supply pin as separate shapes at the bond pad and along the pad ring, with nothing between them, so the split follows which abstract shapes meet each bond pad. The split in silicon was not analysed.
 
-``make handoff`` writes the views of the routed die to build/handoff/:
+============== ============ ============
+Pad positions  ``VDD``      ``VSS``
+============== ============ ============
+east 1 and 2   15.19 mA     18.24 mA
+east 12 and 13 14.80 mA     14.97 mA
+north 1 and 2  12.34 mA     9.77 mA
+north 5 and 6  0.16 mA      0.12 mA
+north 9 and 10 1.33 mA      0.73 mA
+============== ============ ============
 
-============================= ===========================================================
-File                          Contents
-============================= ===========================================================
-``skarn_trg.gds``             layout with seal ring and fill
-``skarn_trg.lef``             abstract, signal pins on Metal5 over the bond pads
-``skarn_trg_CORNER.lib``      timing model of the ``func`` mode at slow, typ and fast
-``skarn_trg_CORNER.spef``     extracted wires, with the capacitance scale of each corner
-``skarn_trg.v``               netlist, and ``skarn_trg_pg.v`` with supply connections
-``skarn_trg.def``             placed and routed design
-``skarn_trg_MODE.sdc``        constraints of ``func``, ``shift`` and ``bist`` as read
-============================= ===========================================================
+At the workload the worst static drop is 7.35 mV (0.612%) on ``VDD`` and 5.00 mV (0.417%) on ``VSS``, against 1.6% at the workload (2% at 1.25 times). The worst current density at 1.25 times the workload is 0.675 of the technology LEF's DC limit, in a ``VSS`` Metal1 rail, against 0.70. The drop maps and current-density maps are in runs/ (ir_vdd.png, ir_vss.png, current_density_vdd.png and current_density_vss.png). Both figures rest on the estimated power. The fill holds 53,268 ``sg13g2_decap_8`` and 6,631 ``sg13g2_decap_4`` cells, about 2.0 nF, and the plan estimates about 2.8 nF of decoupling on the die in all. Dynamic drop was not analysed.
 
-The timing models are written one corner a session, so that the fast model carries the fast corner's delays. The SDC files are written by the timing tool from the project's constraints, with the port budgets resolved against the built clock tree.
+Sign-off and open items
+-----------------------
+
+The die is one flat level, so sign-off timing is flat timing. ``signoff`` is run on ``signoff/skarn_trg.toml``. The run on commit 68d03ed gives ``SIGNOFF PASS``: setup +0.099 ns in ``func`` and ``bist`` and +1.880 ns in ``shift`` at ``slow_1p08V_125C``, +1.472 ns at typical and +2.195 ns at fast; hold +0.186 ns at slow, +0.091 ns at typical and +0.047 ns at ``fast_1p32V_m40C``, the same in every mode. DRC shows no marker and LVS matches 114,587 instances. The figures at the fast corner take the SRAMs' -55 C view.
+
+Open items, each with its record in runs/:
+
+* The ``core_clk`` tree's latency spreads over 0.75 ns at the slow corner, inside the port-skew limits (runs/flow_cts_gated_skew.rst).
+* Each ECO round routes every signal net again (runs/flow_eco_incremental.rst).
+* Five mutants survive sign-off's draws, each traced as unobservable at the pins (runs/bench_first_pass.rst), and the testbench does not see two variants of the second review's fixes (runs/review_cases.rst).
+* The Metal1 rails' current density rose to 0.675 of the limit with the decap fill, for a cause not traced (runs/flow_decap.rst), and the per-pad split of the supply current above is that of the abstract pad model.
+* The LEF, the Liberty models, the netlist with supplies, the DEF and the SDC files were read by nothing after they were written.

@@ -110,7 +110,23 @@ Power grid
 
 Current enters only from the north and east pads. The core ring on TopMetal1 and TopMetal2 joins every core supply pad. TopMetal2 straps run east to west and TopMetal1 straps north to south over the whole core except the keep-out. Metal5 straps run east to west, dense over the SRAMs, whose Metal4 supply pins they cross, and sparse over the logic, where the compare banks need Metal5 tracks. Metal1 rails follow the rows.
 
-The specification allows 2% static drop per rail at 1.25 times peak power, which is 1.6% at the workload's own power. It is shared as 0.3% in the pads and ring, 0.8% in the TopMetal mesh and 0.5% in Metal5, the via stacks and the rails. The far point from the supply is the south-west corner, where the input port sits. Every strap, via and pad connection is held under 70% of the technology LEF's DC limit at 1.25 times the workload's current. The supply maps (``make power_maps``) hold each of them to that limit from sign-off's per-segment currents, and ``make power_maps_cases`` shows the check failing on six bad inputs: a strap and the pad connections over the limit, a segment off the grid, a cut line, a missing table and a pin above the supply.
+The specification allows 2% static drop per rail at 1.25 times peak power, which is 1.6% at the workload's own power. It is shared as 0.3% in the pads and ring, 0.8% in the TopMetal mesh and 0.5% in Metal5, the via stacks and the rails. The far point from the supply is the south-west corner, where the input port sits. Every strap, via and pad connection is held under 70% of the technology LEF's DC limit at 1.25 times the workload's current. The supply maps (``make power_maps``) hold each of them to that limit from sign-off's per-segment currents, and ``make power_maps_cases`` shows the check failing on seven bad inputs: a strap and the pad connections over the limit, a segment off the grid, a cut line, a missing table, a pin above the supply and a supply pad without current.
+
+Decoupling
+~~~~~~~~~~
+
+Of the workload's 63.6 mW, 11.0 mW is the pads' own, so the core grid carries 52.6 mW, 0.32 nC at 1.2 V in each 7.27 ns cycle (0.39 nC if the whole 63.6 mW is counted). The clock tree takes 29.9 mW of it, 0.18 nC drawn at the rising edge. The grid and pads deliver the average, and the charge of the fast edges comes first from capacitance on the die. The table estimates that capacitance at the typical corner and 1.2 V. The decap cells, the SRAM's bit cell and fill capacitors and the n-well junction were measured in ngspice with the kit's typical models, and the net capacitance was summed by the timing tool on the typical extraction of the signed-off layout (runs/flow_decap.rst gives the deck).
+
+============================================= ============== =========================================================
+Source                                        Capacitance    Basis
+============================================= ============== =========================================================
+Nets that hold their level in a cycle         about 600 pF   773 pF of pin and wire load, less the 175 pF that the switching power toggles each cycle
+SRAM arrays                                   151 pF         8,192 bit cells of 1.47 fF and the macro's 276 fill capacitors, eight macros
+N-well junction                               about 43 pF    0.053 fF/um2 at 1.2 V over about 812,000 um2 of rows
+Decap cells                                   2.0 nF         53,268 ``sg13g2_decap_8`` of 35.5 fF and 6,631 ``sg13g2_decap_4`` of 17.9 fF in the fill
+============================================= ============== =========================================================
+
+Without decap cells the die holds about 0.8 nF, so one cycle's charge of the core drawn from it alone would pull the rails apart by 0.40 V. With the decap cells in every gap of four sites or more (sign-off run of commit 68d03ed), the total is about 2.8 nF, that bound falls to 0.11 V, and the clock tree's share at the edge to about 65 mV. These are bounds on the charge, not the dynamic drop, which was not analysed. The SRAM arrays count only their bit cells and fill capacitors, and the idle cells only their load capacitance, so the die holds somewhat more than the table.
 
 Interface budgets
 -----------------

@@ -40,3 +40,9 @@ cts_gated_9,2026-12-24,0c445dc,3,7_cts,,,,,,,,"runs/flow_cts_gated_skew.rst: cop
 cts_gated_10,2026-12-24,8226731,3,signoff,-0.236,-2.604,0.037,0,0,636971,53.4,"runs/flow_cts_gated_skew.rst: gate copies on shared twins, tree-stage spread 0.371 ns; SIGNOFF FAIL in slack, sign-off skew 0.758 ns, clock slew 107.3 ps; reverted"
 cts_gated_11,2026-12-24,8226731,3,7_cts,0.059,0.000,0.036,,,,,"runs/flow_cts_gated_skew.rst: as 10 with up to six registers within 60 um, 339 copies; spread 0.413 ns; not kept"
 eco_incremental,2026-12-24,66da997,3,10_eco (trial),,,,,,,,"runs/flow_eco_incremental.rst: wires kept, stored guides loaded; repair as the stage, detailed route stopped on DRT-1231 in each of nine attempts; not kept"
+outline_cases,2026-12-25,3cd3a96,3,2_floorplan,,,,,,,,"doc/plan.rst: frozen core and die; the floorplan checkpoint is byte-equal, and both bad netlists (58.6% and 50.2%) stop the stage"
+place_tdp,2026-12-25,3cd3a96,3,5_place (trial),,,,,,,,"runs/flow_timing_driven_place.rst: timing-driven global placement aborted in the timing engine's required-time search (signal 6); not kept"
+decap_trial,2026-12-25,3cd3a96,3,fill (trial),,,,,0,636260,53.3,"runs/flow_decap.rst: decap cells in the fill of the signed-off database after routing; drc, lvs, routing, antenna, placement, power and ir pass"
+decap_preroute,2026-12-25,395c616,3,9_route,,,,,,,,"runs/flow_decap.rst: decap_8 alone before detailed routing stopped on DPL-0002 (a gap of 29 sites); not kept"
+review_cases,2026-12-25,68d03ed,3,bench,,,,,,,,"runs/review_cases.rst: each second-review fix taken out; seven of eleven patches failed the named run at first, nine of eleven with the strengthened reset run"
+signoff_4,2026-12-25,68d03ed,3,signoff,0.099,0.000,0.047,0,0,636259,53.3,"runs/flow_decap.rst: SIGNOFF PASS with the decap fill and the die goal, 29 checks; own scripts and hand-off views pass; recorded in runs/signoff.csv"

@@ -4,32 +4,33 @@ SKARN-TRG is the 16-channel setup/hold and pattern trigger chip of a mixed-signa
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed and repaired design of commit 7b1f32e (`make routed_image`): the eight SRAMs along the north edge, the logic below them, and the free north-east keep-out.
+The picture is the routed, repaired and filled design of the sign-off run of commit 68d03ed (`make routed_image`): the eight SRAMs along the north edge, the logic below them, and the free north-east keep-out.
 
-**Status: signed off.** The full-size design is routed, repaired, streamed to GDS with seal ring and fill, and the whole sign-off run (`make signoff SIGNOFF_ARGS=--record`, commit 298f04c) gives `SIGNOFF PASS`, with 29 checks passed and 4 not applicable. The project's own scripts pass on the same database. Nothing stands in signoff/pending. The release run (`signoff run signoff/skarn_trg.toml --release`, commit 18bf76b, same database) gives `SIGNOFF PASS` with 30 checks passed, the lock and the recorded figures included (runs/signoff_clean_rebuild.rst).
+**Status: signed off.** The full-size design is routed, repaired, filled with decap cells, streamed to GDS with seal ring and fill, and the whole sign-off run (`make signoff SIGNOFF_ARGS=--record` on commit 68d03ed, 2026-12-25) gives `SIGNOFF PASS` with 29 checks passed, the die-area goal of the frozen outline among them, and 5 not applicable (frozen, rebuilt, levels and faults have nothing to judge, and record had just been written). The project's own scripts and their fault cases pass, and the hand-off views are written, in the same command. Nothing stands in signoff/pending.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 137.5 MHz (7.2727 ns) at 1.08 V, 125 C, 5% OCV | +0.099 ns in `func` and `bist`, +1.880 ns in `shift`; typ +1.472, fast +2.195 | sign-off, commit 298f04c |
-| Hold | not negative at every corner | worst +0.047 ns (fast), +0.091 (typ), +0.186 (slow), every mode | sign-off, commit 298f04c |
+| Core clock, setup | 137.5 MHz (7.2727 ns) at 1.08 V, 125 C, 5% OCV | +0.099 ns in `func` and `bist`, +1.880 ns in `shift`; typ +1.472, fast +2.195 | sign-off, commit 68d03ed |
+| Hold | not negative at every corner | worst +0.047 ns (fast), +0.091 (typ), +0.186 (slow), every mode | sign-off, commit 68d03ed |
 | Slew, capacitance, fanout | the Liberty limits, SRAM inputs included | 0 pins over in every mode and corner | sign-off `electrical` |
 | Clock pins | slew at most 150 ps at typ | worst 55.4 ps | sign-off `clocks` |
-| Placed setup | within about 5% of the period (-0.36 ns) | -0.083 ns, TNS -0.355 ns, `func` and `bist` | `place_5`, commit 1d212b1 |
+| Placed setup | within about 5% of the period (-0.36 ns) | -0.119 ns, TNS -0.533 ns, `func` and `bist` | `make reports`, commit 3cd3a96 |
 | Cells | about 31,000 planned (`SH_UNITS` = 3) | 27,685 logic cells, 35,664 with buffers, pads and SRAMs (synthesis); 36,590 placed at the end | sign-off `size`, `placement` |
-| Trigger latency | at most 12 core cycles | 8 in every trigger | sign-off `bench`, commit 298f04c |
-| Throughput | at most 1.0 core cycle per word | 1.0 | sign-off `bench`, commit 298f04c |
-| Utilization | 53% of the core at the final layout | 53.3% (636,259 um2 of cells, 395,908 um2 of SRAM, core 1,391.04 um square) | sign-off `placement`, commit 298f04c |
-| Die | set by the core | 2,116.80 um square, 4,480,842 um2 | sign-off `placement` |
-| Static IR drop | 1.6% per rail at the workload's power | VDD 0.535%, VSS 0.468% at 63.6 mW | sign-off `ir`, `power` |
-| Current density | under 70% of the DC limit at 1.25 times the workload | worst 0.353 of the limit (VDD Metal1 rail), 0 of 496,326 segments and vias over 0.70 | `make power_maps` on that run |
-| DRC, LVS | no marker, no fault | 0 markers (863 rules with density), LVS clean on 110,174 instances | sign-off `drc`, `lvs` |
-| Density | the kit's density rules | pass, Activ 39.8%, GatPoly 18.3%, Metal2 37.3% | sign-off `drc` (its density deck), release run on commit 18bf76b |
+| Trigger latency | at most 12 core cycles | 8 in every trigger | sign-off `bench`, commit 68d03ed |
+| Throughput | at most 1.0 core cycle per word | 1.0 | sign-off `bench`, commit 68d03ed |
+| Utilization | 53% of the core at the final layout | 53.3% (636,259 um2 of cells, 395,908 um2 of SRAM, core 1,391.04 um square; fill and decap left out) | sign-off `placement`, commit 68d03ed |
+| Die | at most 4,481,000 um2, the outline frozen at the RTL freeze | 2,116.80 um square, 4,480,842 um2 | sign-off `goals`, commit 68d03ed |
+| Static IR drop | 1.6% per rail at the workload's power | VDD 0.612%, VSS 0.417% at 63.6 mW | sign-off `ir`, `power`, commit 68d03ed |
+| Current density | under 70% of the DC limit at 1.25 times the workload | worst 0.675 of the limit (VSS Metal1 rail), 0 of 746,208 segments and vias over 0.70 | `make power_maps` on that run |
+| Decoupling | none in the specification; estimated against 0.32 nC a cycle | about 2.8 nF on the die, 2.0 nF of it in 59,899 decap cells of the fill | doc/plan.rst (Power grid), runs/flow_decap.rst |
+| DRC, LVS | no marker, no fault | 0 markers (863 rules with density), LVS clean on 114,587 instances | sign-off `drc`, `lvs`, commit 68d03ed |
+| Density | the kit's density rules | pass, Activ 42.0%, GatPoly 19.0%, Metal1 44.2%, Metal2 37.3% | sign-off `drc` (its density deck), commit 68d03ed |
 | Routing | no violation, signals on Metal1 to Metal5 | 0 violations, 0 antenna nets | sign-off `routing`, `antenna`, `make check_layout` |
-| Gate-level scan, reset, BIST | every chain, no unknown control output, BIST pass and fail | pass: 9 chains, reset clean, BIST_RESULT 0 and 0x20 with a stuck bit in log 5 | `make gls`, netlist of commit 298f04c |
+| Gate-level scan, reset, BIST | every chain, no unknown control output, BIST pass and fail | pass: 9 chains, reset clean, BIST_RESULT 0 and 0x20 with a stuck bit in log 5 | `make gls`, netlist of commit 68d03ed |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 85% (28 of 30, 17 of 20 caught; survivors listed by sign-off) | sign-off `mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 85% (28 of 30, 17 of 20 caught; survivors listed by sign-off) | sign-off `mutants`, commit 68d03ed |
 
 Figures of runs are in runs/runs.csv, with a record for each run that decided something. The sign-off figures are in runs/signoff.csv. The flow's own routed reports (`make eco_reports`) extract the wires as sign-off does and give the same slacks.
 
@@ -45,8 +46,9 @@ You need the installed tools: Yosys (with read_slang), OpenROAD, Verilator, Icar
 | `make final` | the flow to the routed, repaired database `build/flow/final.odb` with its DEF and netlists |
 | `make gds` | the GDS with seal ring and fill, `build/flow/final.gds` |
 | `make stage_reports` | the tree and global-route checkpoints timed in each mode and corner, one corner a session |
-| `make handoff` | the hand-off views in build/handoff/: GDS, LEF, a Liberty model and SPEF for each corner, netlists, DEF and the SDC of each mode |
-| `make signoff` | every stage to GDS, the whole sign-off run, and the project's own scripts below |
+| `make handoff` | the hand-off views in build/handoff/: GDS, LEF, a Liberty model and SPEF for each corner, netlists, DEF and the SDC of each mode, and the pinout page compared with doc/pinout.rst |
+| `make pinout` | doc/pinout.rst, every pad's cell, side, position and bond-pad centre, from the routed database |
+| `make signoff` | every stage to GDS, the whole sign-off run, the project's own scripts below and the hand-off views |
 
 The project's own scripts cover what sign-off leaves to the project: `make gls` (gate-level scan shift through every chain, four-state reset in Icarus, BIST passing and failing on an injected fault), `make check_layout` (utilization, keep-out, pads and pins, macro orientation, chains and routing layers on the routed design), and `make power_maps` (IR drop and current density of VDD and VSS from sign-off's per-segment currents, at 1.25 times the workload's current against 70% of the technology LEF's DC limit). Each has fault cases that must fail (`make gls_cases`, `make check_floorplan_cases`, `make check_layout_cases`, `make power_maps_cases`), kept in tests/cases. The density rules are left to sign-off, which runs the kit's density deck in `drc`.
 
@@ -57,7 +59,8 @@ The chip is one flat level, so sign-off timing is flat timing.
 - doc/plan.rst: the implementation plan with its floorplan, clocking, budgets and RTL freeze
 - doc/interface.rst: pins, registers, frames and behaviour
 - doc/design_review.rst: the review of the plan
-- doc/integration.rst: notes for chip integration
+- doc/integration.rst: notes for chip integration, with the hand-off views
+- doc/pinout.rst: the pads and their bond-pad coordinates, generated from the routed database
 - runs/: the table of runs and the record of each run that decided something
 
 ## RTL freeze
@@ -70,7 +73,11 @@ An uninterrupted `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit
 
 ## Open items
 
-- The `core_clk` tree's latency spreads over 0.75 ns at the slow corner (sign-off `clocks`, skew figure), within the port-skew limits; the worst setup path keeps 0.099 ns. The 867 configuration registers behind the 45 clock gates come on average 0.56 ns after the rest at the tree stage, one gate and its own small tree later. Of eleven changes to the tree stage, one (copies of the gates at their register groups) halved that spread and was taken through the whole flow, but sign-off's skew figure read 0.758 ns, the clock slew doubled and setup missed by 0.236 ns after the ECO rounds' rerouting, so it was reverted (runs/flow_cts_gated_skew.rst).
+- The Metal1 rails' current density rose when the fill took decap cells, from 0.350 to 0.675 of the DC limit at 1.25 times the workload on VSS and from 0.353 to 0.509 on VDD, still under the 0.70 bar. The worst VSS segment lies just south of the keep-out. The decap cells add 0.045 mW of leakage and the current into the rails is unchanged (43.8 mA), so the rise lies in how the static analysis splits that current around the decap cells' pin shapes. The cause was not traced further (runs/flow_decap.rst).
+- Sign-off's static analysis feeds the grid unevenly from the ten core pads: the east pads and the north-western pair carry 10 to 18 mA each, the two other north pairs 0.1 to 1.3 mA (`make power_maps`, commit 68d03ed). The pad cells' LEF gives their supply pin as separate ports at the bond pad and along the pad ring, with no metal between them, so the split depends on which abstract shapes meet each bond pad. The silicon split was not analysed.
+- The `core_clk` tree's latency spreads over 0.75 ns at the slow corner (sign-off `clocks`, skew figure), within the port-skew limits; the worst setup path keeps 0.099 ns. The decap fill changed no route and no slack, so no further attempt was made. The 867 configuration registers behind the 45 clock gates come on average 0.56 ns after the rest at the tree stage, one gate and its own small tree later. Of eleven changes to the tree stage, one (copies of the gates at their register groups) halved that spread and was taken through the whole flow, but sign-off's skew figure read 0.758 ns, the clock slew doubled and setup missed by 0.236 ns after the ECO rounds' rerouting, so it was reverted (runs/flow_cts_gated_skew.rst).
 - The tree and global-route stage scripts time `trg_data` hold with both corners in one session, which reads about -2.3 ns. `make stage_reports` times those checkpoints one corner a session, as sign-off does, and gives `trg_data` hold +2.0 ns or more everywhere; its only misses there are the chain heads' scan inputs in `func` and `bist` (-1.90 ns at slow), which the second ECO round gates (runs/flow_stage_reports.rst).
 - The ECO stages take up every signal wire and route the whole design again. The first tries failed in the resizer on the routed database (runs/flow_closure.rst); a later try that kept the wires and loaded the stored guides repaired as the stage does, but the detailed router stopped on pins without access point (DRT-1231), on nets it had kept and again on nets taken up for it, in each of nine attempts (runs/flow_eco_incremental.rst). Each round therefore changes the routes of nets that it did not touch; the second round absorbs that here.
-- Five mutants survive in sign-off's draws (commit 298f04c): the BIST guard count running two cycles longer (rtl/mbist.sv), the test-mode reset bypass stuck off on recognizer 0 (rtl/rst_ctrl.sv), the command word loaded while the ring is idle (rtl/cfg_regs.sv), a log address changed while its memory is disabled (rtl/edge_log.sv), and recognizer 3's stage valid flag without reset (rtl/word_rec.sv). Each was traced through the RTL and changes nothing that the pins and registers can show under the specification: the BIST duration is not specified, the bypass differs only in the two cycles after a test-mode reset release, before any word can reach the recognizer, the command word is loaded again in the cycle the command is taken, the address is loaded again in every cycle that enables the memory, and the flag loads 0 from its idle input while the core clock runs in reset. No test can catch them, so they stay listed (runs/bench_first_pass.rst).
+- Five mutants survive in sign-off's draws (commits 298f04c and 68d03ed): the BIST guard count running two cycles longer (rtl/mbist.sv), the test-mode reset bypass stuck off on recognizer 0 (rtl/rst_ctrl.sv), the command word loaded while the ring is idle (rtl/cfg_regs.sv), a log address changed while its memory is disabled (rtl/edge_log.sv), and recognizer 3's stage valid flag without reset (rtl/word_rec.sv). Each was traced through the RTL and changes nothing that the pins and registers can show under the specification: the BIST duration is not specified, the bypass differs only in the two cycles after a test-mode reset release, before any word can reach the recognizer, the command word is loaded again in the cycle the command is taken, the address is loaded again in every cycle that enables the memory, and the flag loads 0 from its idle input while the core clock runs in reset. No test can catch them, so they stay listed (runs/bench_first_pass.rst).
+- The testbench does not see two variants of the second review's fixes (runs/review_cases.rst). A FIFO read side that closes one core cycle late after a soft reset takes one more word in mid-traffic, within the bench's allowance, because the specification does not fix the core cycle in which a ring write takes effect. Priming by the reset term alone cannot be seen, since the first word after every reset carries the gap bit and primes by that path.
+- Timing-driven global placement stays off: tried again on the frozen netlist, it aborted in the timing engine's required-time search (runs/flow_timing_driven_place.rst).
