@@ -46,3 +46,5 @@ decap_trial,2026-12-25,3cd3a96,3,fill (trial),,,,,0,636260,53.3,"runs/flow_decap
 decap_preroute,2026-12-25,395c616,3,9_route,,,,,,,,"runs/flow_decap.rst: decap_8 alone before detailed routing stopped on DPL-0002 (a gap of 29 sites); not kept"
 review_cases,2026-12-25,68d03ed,3,bench,,,,,,,,"runs/review_cases.rst: each second-review fix taken out; seven of eleven patches failed the named run at first, nine of eleven with the strengthened reset run"
 signoff_4,2026-12-25,68d03ed,3,signoff,0.099,0.000,0.047,0,0,636259,53.3,"runs/flow_decap.rst: SIGNOFF PASS with the decap fill and the die goal, 29 checks; own scripts and hand-off views pass; recorded in runs/signoff.csv"
+release_rebuild,2026-12-25,ea83a4b,3,signoff,0.099,0.000,0.047,0,0,636259,53.3,"runs/release_1_0.rst: make signoff --record in a fresh clone, empty build folder; SIGNOFF PASS, 29 checks; own scripts and hand-off pass; checkpoints byte-equal; 1 h 54 min"
+release_run,2026-12-25,ea83a4b,3,signoff --release,0.099,0.000,0.047,0,0,636259,53.3,"runs/release_1_0.rst: release run on that build; SIGNOFF PASS, 30 checks with lock, goals and record"

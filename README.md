@@ -8,6 +8,14 @@ The picture is the routed, repaired and filled design of the sign-off run of com
 
 **Status: signed off.** The full-size design is routed, repaired, filled with decap cells, streamed to GDS with seal ring and fill, and the whole sign-off run (`make signoff SIGNOFF_ARGS=--record` on commit 68d03ed, 2026-12-25) gives `SIGNOFF PASS` with 29 checks passed, the die-area goal of the frozen outline among them, and 5 not applicable (frozen, rebuilt, levels and faults have nothing to judge, and record had just been written). The project's own scripts and their fault cases pass, and the hand-off views are written, in the same command. Nothing stands in signoff/pending.
 
+## Release 1.0
+
+Release 1.0 is commit ea83a4b, tagged `v1.0`. It was signed off by the recorded run `make signoff SIGNOFF_ARGS=--record` on commit 68d03ed, whose flow and bench are those of the release, and rebuilt from a fresh clone of ea83a4b with an empty build folder: the same command gave `SIGNOFF PASS` with every checkpoint byte for byte equal, the own scripts and their fault cases passed, and `signoff run signoff/skarn_trg.toml --release` on that build gave `SIGNOFF PASS` with 30 checks passed, the lock, the die goal and the recorded figures among them (runs/release_1_0.rst).
+
+Closed in this release: the full-size design at its targets in every mode and corner, the frozen outline with the die goal, decap cells in the fill, the second review's five cases with a run that takes each fix out, the hand-off views run by `make signoff`, and the pinout generated from the routed database.
+
+Open, with figure and reason (see Open items): the `core_clk` spread of 0.75 ns behind the 45 clock gates, the ECO rounds that route every net again, the five surviving mutants and the two variants of the review's fixes that the testbench does not see, the Metal1 current density of 0.675 of the limit after the decap fill, the uneven per-pad current split of the abstract pad model, and timing-driven placement, which stays off.
+
 ## Targets
 
 | Target | Specification | Measured | Run |
@@ -61,7 +69,7 @@ The chip is one flat level, so sign-off timing is flat timing.
 - doc/design_review.rst: the review of the plan
 - doc/integration.rst: notes for chip integration, with the hand-off views
 - doc/pinout.rst: the pads and their bond-pad coordinates, generated from the routed database
-- runs/: the table of runs and the record of each run that decided something
+- runs/: the table of runs and the record of each run that decided something; runs/release_1_0.rst records the release
 
 ## RTL freeze
 
@@ -69,7 +77,7 @@ The RTL is frozen at commit 697eafe. Coverage runs in CI from the freeze on. Any
 
 ## Rebuild
 
-An uninterrupted `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit 66da997, from a build folder that did not exist, gave `SIGNOFF PASS` in 1 h 48 min with the same 18 recorded figures, and the own scripts with all their fault cases passed in the same command. The synthesis netlist, every checkpoint from the floorplan to `final.odb`, and the final netlist and DEF are byte for byte equal to the signed-off ones, and KLayout finds the two GDS files identical in drawing (runs/signoff_clean_rebuild.rst, which also records the first such rebuild, of commit e5314bd). The lock check is not applicable in a clone outside the working checkout, so that run passed 28 checks, not 29.
+An uninterrupted `make signoff SIGNOFF_ARGS=--record` in a fresh clone of the release commit ea83a4b, from a build folder that did not exist, gave `SIGNOFF PASS` with 29 checks passed in 1 h 54 min, and the own scripts with all their fault cases and the hand-off views passed in the same command. The synthesis netlist, every checkpoint from the floorplan to `final.odb`, and the final netlist and DEF are byte for byte equal to those of the signed-off run (runs/release_1_0.rst). Earlier rebuilds of commits e5314bd and 66da997 did the same for the flow before the decap fill (runs/signoff_clean_rebuild.rst).
 
 ## Open items
 
