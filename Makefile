@@ -30,7 +30,7 @@ FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pad_ring.tcl flow/macros.tcl $(OPEN_S
     $(KEEPOUT_FRACTION) $(SRAM_WEST_CHANNEL) $(SRAM_ROW_CHANNEL) \
     $(SRAM_COLUMN_GAP) $(SRAM_HALO)
 SCAN_REPLACE_INPUTS = flow/scan_replace.tcl $(OPEN_SCRIPT)
-PDN_INPUTS = flow/pdn.tcl $(OPEN_SCRIPT) \
+PDN_INPUTS = flow/pdn.tcl flow/pad_links.tcl $(OPEN_SCRIPT) \
     $(WORKLOAD_POWER_MW) $(LOG_POWER_MW) $(SUPPLY_VOLTS) $(IR_BUDGET_PCT)
 PLACE_INPUTS = flow/global_place.tcl flow/scan_stitch.tcl $(OPEN_SCRIPT) \
     $(FLOW_SDC) constraints/func.sdc THREADS=$(THREADS) $(PLACE_DENSITY) \
@@ -165,6 +165,9 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/12_final.stamp
 # DEF and the constraints of each mode
 HANDOFF_DIR ?= build/handoff
 HANDOFF_SPEF_STAGE = 11_eco
+HANDOFF_VIEWS = skarn_trg.gds skarn_trg.def skarn_trg.v skarn_trg_pg.v skarn_trg.lef pinout.rst \
+    $(foreach corner,slow typ fast,skarn_trg_$(corner).spef skarn_trg_$(corner).lib) \
+    $(foreach mode,func shift bist,skarn_trg_$(mode).sdc)
 .PHONY: handoff
 handoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds flow/handoff.tcl
 	rm -rf $(HANDOFF_DIR)
@@ -185,6 +188,10 @@ handoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds flow/handoff.tcl
 	    || { echo "handoff: doc/pinout.rst differs from the routed database, run make pinout"; \
 	         diff doc/pinout.rst $(HANDOFF_DIR)/pinout.rst | head -20; exit 1; }
 	@echo "handoff: doc/pinout.rst matches the routed database"
+	@for view in $(HANDOFF_VIEWS); do \
+	    test -s $(HANDOFF_DIR)/$$view || { echo "handoff: FAIL $(HANDOFF_DIR)/$$view is missing or empty"; exit 1; }; \
+	done
+	@echo "handoff: all $(words $(HANDOFF_VIEWS)) views written"
 	ls -l $(HANDOFF_DIR)
 
 # Pinout page, generated from the routed database and committed

@@ -88,4 +88,7 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# Join the pad connections to the ring, and strap each core supply pad
+source flow/pad_links.tcl
+
 save_checkpoint 4_pdn

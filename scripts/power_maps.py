@@ -547,15 +547,21 @@ def main():
         bonds = sorted(design["bonds"].get(name, []), key=lambda bond: bond[1])
         if not bonds:
             failures.append(f"{name}: no bond pad on the net")
+        # A pad under a quarter of the even share is taken as cut off from the core ring
         total = 0.0
         tell(f"{name} current of each supply pad at the workload")
+        currents = []
         for box, pad in bonds:
             current = sum(abs(row[6]) for row in rows if inside(box, row[1], row[2]) != inside(box, row[4], row[5]))
             total += current
+            currents.append((pad, current))
             tell(f"    {pad:<16} bond pad at ({(box[0] + box[2]) / 2:7.2f}, {(box[1] + box[3]) / 2:7.2f}) {current * 1000:7.2f} mA")
-            if current <= 0.0:
-                failures.append(f"{name} pad {pad} carries no current")
         tell(f"    {'all pads':<16} {'':<29} {total * 1000:7.2f} mA")
+        share = total / len(bonds) if bonds else 0.0
+        for pad, current in currents:
+            if current <= 0.0 or current < share / 4:
+                failures.append(f"{name} pad {pad} carries {current * 1000:.2f} mA, under a quarter of the"
+                                f" {share * 1000:.2f} mA share of each pad")
 
         # Static drop at each pin
         pins = read_table(os.path.join(arguments.ir, f"{name}.voltage.csv"), VOLTAGE_COLUMNS, {3, 4, 5})

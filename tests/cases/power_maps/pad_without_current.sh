@@ -1,6 +1,6 @@
 #!/bin/sh
 # The VDD segments at the south-east core pad's bond pad carry no current
-# expect: power_maps: FAIL VDD pad u_pad_vdd_e0 carries no current
+# expect: power_maps: FAIL VDD pad u_pad_vdd_e0 carries 0.00 mA
 set -e
 mkdir -p "$CASE_DIR/ir"
 python3 - "$POWER_MAPS_IR/VDD.current.csv" "$CASE_DIR/ir/VDD.current.csv" <<'PYTHON'
