@@ -49,13 +49,14 @@ proc ring_sides {net} {
     return $sides
 }
 
-# Find a shape of another net within the layer's spacing of a new shape
-proc blocker {net layer rect} {
+# Find a shape of another net, or with own set also of the same net, within the layer's
+# spacing of a new shape
+proc blocker {net layer rect {own 0}} {
     global block link_spacing
     set space [dict get $link_spacing [$layer getName]]
     lassign $rect x0 y0 x1 y1
     foreach other [$block getNets] {
-        if {$other eq $net || ![$other isSpecial]} {
+        if {($other eq $net && !$own) || ![$other isSpecial]} {
             continue
         }
         foreach swire [$other getSWires] {
@@ -69,6 +70,9 @@ proc blocker {net layer rect} {
                 }
             }
         }
+        if {$other eq $net} {
+            continue
+        }
         foreach iterm [$other getITerms] {
             if {![[[$iterm getInst] getMaster] isPad]} {
                 continue
@@ -81,6 +85,37 @@ proc blocker {net layer rect} {
                 if {[$pin_rect xMin] < $x1 + $space && [$pin_rect xMax] > $x0 - $space
                         && [$pin_rect yMin] < $y1 + $space && [$pin_rect yMax] > $y0 - $space} {
                     return "[$other getName] pin of [[$iterm getInst] getName]"
+                }
+            }
+        }
+    }
+    return ""
+}
+
+# Find a TopMetal1 to TopMetal2 via of any net near a new via placed at a point
+proc via_blocker {via x y} {
+    global block top1
+    set box [$via getBBox]
+    set space [dbu 2.0]
+    set x0 [expr {$x + [$box xMin] - $space}]
+    set y0 [expr {$y + [$box yMin] - $space}]
+    set x1 [expr {$x + [$box xMax] + $space}]
+    set y1 [expr {$y + [$box yMax] + $space}]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                if {![$shape isVia]} {
+                    continue
+                }
+                set other [$shape getBlockVia]
+                if {$other eq "NULL" || [$other getBottomLayer] ne $top1} {
+                    continue
+                }
+                if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
+                    return "[$net getName] via [$other getName] at [microns_rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]"
                 }
             }
         }
@@ -239,7 +274,9 @@ foreach net $nets {
                 } else {
                     set rect [list $left $y0 [expr {$left + $width}] $ring_y1]
                 }
-                if {[blocker $net $top1 $rect] eq ""} {
+                set via_x [expr {$left + $width / 2}]
+                set via_y [expr {($ring_y0 + $ring_y1) / 2}]
+                if {[blocker $net $top1 $rect 1] eq "" && [via_blocker $via $via_x $via_y] eq ""} {
                     set placed 1
                     break
                 }
@@ -248,7 +285,7 @@ foreach net $nets {
                 error "pad_links: no room for a $name link on [$pad getName]"
             }
             odb::dbSBox_create $links $top1 {*}$rect STRIPE
-            odb::dbSBox_create $links $via [expr {$left + $width / 2}] [expr {($ring_y0 + $ring_y1) / 2}] STRIPE
+            odb::dbSBox_create $links $via $via_x $via_y STRIPE
             incr bridged
         }
     }
@@ -382,7 +419,12 @@ foreach inst [$block getInsts] {
         odb::dbSBox_create $links $top2 {*}$rect STRIPE
         if {$side in {east west}} {
             set via [fit_via [expr {$ring_x1 - $ring_x0}] $width]
-            odb::dbSBox_create $links $via [expr {($ring_x0 + $ring_x1) / 2}] $middle STRIPE
+            set via_x [expr {($ring_x0 + $ring_x1) / 2}]
+            set found [via_blocker $via $via_x $middle]
+            if {$found ne ""} {
+                error "pad_links: $name strap via on [$inst getName] comes too close to $found"
+            }
+            odb::dbSBox_create $links $via $via_x $middle STRIPE
         }
         puts "pad_links: $name strap on [$inst getName], [format %.2f [microns $width]] um wide, [microns_rect $rect]"
         incr pads
