@@ -60,7 +60,7 @@ Hand-off views
      - the pinout page, written again from the database
      - ``make handoff`` compares it with the committed page and fails on any difference
 
-Each timing model is written in a session that holds only its own corner's libraries, so the fast model carries the fast corner's delays. The fast corner takes the SRAM's fast view at -55 C, the only fast view the kit has, with the standard cells at -40 C. The SDC files resolve the port budgets against the built clock tree.
+``make handoff`` fails when any of the 15 views above is missing or empty. Each timing model is written in a session that holds only its own corner's libraries, so the fast model carries the fast corner's delays. The fast corner takes the SRAM's fast view at -55 C, the only fast view the kit has, with the standard cells at -40 C. The SDC files resolve the port budgets against the built clock tree.
 
 Pads
 ----
@@ -136,29 +136,29 @@ The memory BIST runs March C- with a solid and a checkerboard background on all 
 Power
 -----
 
-The sign-off workload (``test=workload``, mode ``func``, typical corner) draws 63.6 mW, of which 11.0 mW is the pads' own and 52.6 mW the core's. It is an estimate, since the SRAMs' share (3.0 mW) comes from their Liberty model. At 1.2 V the core takes 43.8 mA through the five ``VDD`` pads and back through the five ``VSS`` pads, 8.8 mA a pad on average, and 54.8 mA at 1.25 times the workload, for which the grid is sized. Sign-off's static analysis splits that current unevenly between the pads, as below (``make power_maps``, positions as on the pinout page). The pad cells' LEF gives their supply pin as separate shapes at the bond pad and along the pad ring, with nothing between them, so the split follows which abstract shapes meet each bond pad. The split in silicon was not analysed.
+The sign-off workload (``test=workload``, mode ``func``, typical corner) draws 63.6 mW, of which 11.0 mW is the pads' own and 52.6 mW the core's. It is an estimate, since the SRAMs' share (3.0 mW) comes from their Liberty model. At 1.2 V the core takes 43.8 mA through the five ``VDD`` pads and back through the five ``VSS`` pads, 8.8 mA a pad on average, and 54.8 mA at 1.25 times the workload, for which the grid is sized. Sign-off's static analysis, with an ideal source at each bond pad, splits that current between the pads as below (``make power_maps``, positions as on the pinout page). Every pad connection meets the core ring, and each core ``VDD`` pad has a strap of its own from its pin to the ring (Power grid in the plan). The east pads lie nearest the logic and take the largest share. The split in silicon, with the pad cells' own resistance, was not analysed.
 
 ============== ============ ============
 Pad positions  ``VDD``      ``VSS``
 ============== ============ ============
-east 1 and 2   15.19 mA     18.24 mA
-east 12 and 13 14.80 mA     14.97 mA
-north 1 and 2  12.34 mA     9.77 mA
-north 5 and 6  0.16 mA      0.12 mA
-north 9 and 10 1.33 mA      0.73 mA
+east 1 and 2   15.19 mA     16.11 mA
+east 12 and 13 9.38 mA      9.92 mA
+north 1 and 2  8.38 mA      8.20 mA
+north 5 and 6  4.30 mA      4.51 mA
+north 9 and 10 6.56 mA      5.07 mA
 ============== ============ ============
 
-At the workload the worst static drop is 7.35 mV (0.612%) on ``VDD`` and 5.00 mV (0.417%) on ``VSS``, against 1.6% at the workload (2% at 1.25 times). The worst current density at 1.25 times the workload is 0.675 of the technology LEF's DC limit, in a ``VSS`` Metal1 rail, against 0.70. The drop maps and current-density maps are in runs/ (ir_vdd.png, ir_vss.png, current_density_vdd.png and current_density_vss.png). Both figures rest on the estimated power. The fill holds 53,268 ``sg13g2_decap_8`` and 6,631 ``sg13g2_decap_4`` cells, about 2.0 nF, and the plan estimates about 2.8 nF of decoupling on the die in all. Dynamic drop was not analysed.
+At the workload the worst static drop is 5.74 mV (0.479%) on ``VDD`` and 3.77 mV (0.314%) on ``VSS``, against 1.6% at the workload (2% at 1.25 times). The worst current density at 1.25 times the workload is 0.531 of the technology LEF's DC limit, in a ``VSS`` Metal1 rail, against 0.70. The drop maps and current-density maps are in runs/ (ir_vdd.png, ir_vss.png, current_density_vdd.png and current_density_vss.png). Both figures rest on the estimated power. The fill holds 53,268 ``sg13g2_decap_8`` and 6,631 ``sg13g2_decap_4`` cells, about 2.0 nF, and the plan estimates about 2.8 nF of decoupling on the die in all. Dynamic drop was not analysed.
 
 Sign-off and open items
 -----------------------
 
-The die is one flat level, so sign-off timing is flat timing. ``signoff`` is run on ``signoff/skarn_trg.toml``. The run on commit 68d03ed gives ``SIGNOFF PASS``: setup +0.099 ns in ``func`` and ``bist`` and +1.880 ns in ``shift`` at ``slow_1p08V_125C``, +1.472 ns at typical and +2.195 ns at fast; hold +0.186 ns at slow, +0.091 ns at typical and +0.047 ns at ``fast_1p32V_m40C``, the same in every mode. DRC shows no marker and LVS matches 114,587 instances. The figures at the fast corner take the SRAMs' -55 C view.
+The die is one flat level, so sign-off timing is flat timing. ``signoff`` is run on ``signoff/skarn_trg.toml``. The run on commit c369ea9 gives ``SIGNOFF PASS``: setup +0.099 ns in ``func`` and ``bist`` at ``slow_1p08V_125C``, +1.472 ns at typical and +2.195 ns at fast, and +3.161 ns in ``shift`` at slow; hold +0.186 ns at slow, +0.091 ns at typical and +0.047 ns at ``fast_1p32V_m40C``, the same in every mode. DRC shows no marker and LVS matches 114,587 instances. The figures at the fast corner take the SRAMs' -55 C view.
 
 Open items, each with its record in runs/:
 
 * The ``core_clk`` tree's latency spreads over 0.75 ns at the slow corner, inside the port-skew limits (runs/flow_cts_gated_skew.rst).
 * Each ECO round routes every signal net again (runs/flow_eco_incremental.rst).
 * Five mutants survive sign-off's draws, each traced as unobservable at the pins (runs/bench_first_pass.rst), and the testbench does not see two variants of the second review's fixes (runs/review_cases.rst).
-* The Metal1 rails' current density rose to 0.675 of the limit with the decap fill, for a cause not traced (runs/flow_decap.rst), and the per-pad split of the supply current above is that of the abstract pad model.
+* With the decap fill, sign-off's static analysis gives the Metal1 rails a higher current density (0.531 of the limit on ``VSS``, against 0.319 with plain fill) and ``VDD`` a higher drop, for the same cell currents. How its solver routes current through the decap cells' pin shapes was not traced (runs/flow_pad_links.rst).
 * The LEF, the Liberty models, the netlist with supplies, the DEF and the SDC files were read by nothing after they were written.

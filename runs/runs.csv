@@ -48,3 +48,7 @@ review_cases,2026-12-25,68d03ed,3,bench,,,,,,,,"runs/review_cases.rst: each seco
 signoff_4,2026-12-25,68d03ed,3,signoff,0.099,0.000,0.047,0,0,636259,53.3,"runs/flow_decap.rst: SIGNOFF PASS with the decap fill and the die goal, 29 checks; own scripts and hand-off views pass; recorded in runs/signoff.csv"
 release_rebuild,2026-12-25,ea83a4b,3,signoff,0.099,0.000,0.047,0,0,636259,53.3,"runs/release_1_0.rst: make signoff --record in a fresh clone, empty build folder; SIGNOFF PASS, 29 checks; own scripts and hand-off pass; checkpoints byte-equal; 1 h 54 min"
 release_run,2026-12-25,ea83a4b,3,signoff --release,0.099,0.000,0.047,0,0,636259,53.3,"runs/release_1_0.rst: release run on that build; SIGNOFF PASS, 30 checks with lock, goals and record"
+pad_links_trial_1,2026-12-25,888a13f,3,signoff --only drc on trial,,,,,186,,,"runs/flow_pad_links.rst: pad links applied to the signed-off final.odb of 68d03ed; grid, power, ir, lvs, routing pass; drc fails, 84 TV2.a, 98 TV2.b, 2 TM1.b where link vias sat on pdngen's vias"
+pad_links_plain_fill,2026-12-25,888a13f,3,signoff --only power ir on trial,,,,,,,,"runs/flow_pad_links.rst: same links with plain fill in place of decap; VDD 0.387%, VSS 0.353%, Metal1 rails 0.337 and 0.319"
+pad_links_trial_2,2026-12-25,c369ea9,3,signoff --only drc on trial,,,,,0,,,"runs/flow_pad_links.rst: links clear of own TopMetal1 and every TopVia2 array; drc pass"
+signoff_5,2026-12-25,c369ea9,3,signoff,0.099,0.000,0.047,0,0,636259,53.3,"runs/flow_pad_links.rst: SIGNOFF PASS with the pad links, 29 checks; IR VDD 0.479%, VSS 0.314%; worst rail 0.531; least pad 4.30 mA; own scripts and hand-off pass; recorded in runs/signoff.csv"

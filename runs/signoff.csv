@@ -13,7 +13,7 @@ skarn_trg,max_delays_ns,7.2727
 skarn_trg,multicycles,3
 skarn_trg,period_ns,7.2727
 skarn_trg,power_mw,63.6326
-skarn_trg,setup_slack_ns,0.099031
+skarn_trg,setup_slack_ns,0.09903
 skarn_trg,synth_cells,35664
 skarn_trg,timed_endpoints,49492
 skarn_trg,wire_length_um,2.61301e+06

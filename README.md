@@ -4,9 +4,9 @@ SKARN-TRG is the 16-channel setup/hold and pattern trigger chip of a mixed-signa
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed, repaired and filled design of the sign-off run of commit 68d03ed (`make routed_image`): the eight SRAMs along the north edge, the logic below them, and the free north-east keep-out.
+The picture is the routed, repaired and filled design of the sign-off run of commit c369ea9 (`make routed_image`): the eight SRAMs along the north edge, the logic below them, and the free north-east keep-out.
 
-**Status: signed off.** The full-size design is routed, repaired, filled with decap cells, streamed to GDS with seal ring and fill, and the whole sign-off run (`make signoff SIGNOFF_ARGS=--record` on commit 68d03ed, 2026-12-25) gives `SIGNOFF PASS` with 29 checks passed, the die-area goal of the frozen outline among them, and 5 not applicable (frozen, rebuilt, levels and faults have nothing to judge, and record had just been written). The project's own scripts and their fault cases pass, and the hand-off views are written, in the same command. Nothing stands in signoff/pending.
+**Status: signed off.** The full-size design is routed, repaired, filled with decap cells, streamed to GDS with seal ring and fill, and the whole sign-off run (`make signoff SIGNOFF_ARGS=--record` on commit c369ea9, 2026-12-25) gives `SIGNOFF PASS` with 29 checks passed, the die-area goal of the frozen outline among them, and 5 not applicable (frozen, rebuilt, levels and faults have nothing to judge, and record had just been written). The project's own scripts and their fault cases pass, and the hand-off views are written, in the same command. Nothing stands in signoff/pending.
 
 ## Release 1.0
 
@@ -16,29 +16,33 @@ Closed in this release: the full-size design at its targets in every mode and co
 
 Open, with figure and reason (see Open items): the `core_clk` spread of 0.75 ns behind the 45 clock gates, the ECO rounds that route every net again, the five surviving mutants and the two variants of the review's fixes that the testbench does not see, the Metal1 current density of 0.675 of the limit after the decap fill, the uneven per-pad current split of the abstract pad model, and timing-driven placement, which stays off.
 
+### Since release 1.0
+
+The pad connections that the grid generator drew on the north and south sides stopped 2 um short of the core ring, so the north supply pads beyond the north-west corner fed the core only along the pad ring (0.1 to 1.3 mA each in sign-off's analysis). The power-grid stage now joins every such connection to its ring and gives each core `VDD` pad a strap of its own (runs/flow_pad_links.rst). The recorded run `make signoff SIGNOFF_ARGS=--record` on commit c369ea9 gives `SIGNOFF PASS` with 29 checks passed, the same slacks to the picosecond and the same netlist, static drop 0.479% (`VDD`) and 0.314% (`VSS`) against 0.612% and 0.417%, and every core pad 4.3 mA or more. The supply maps now fail a pad under a quarter of the even share, and `make handoff` fails on a missing view. No new release has been tagged.
+
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 137.5 MHz (7.2727 ns) at 1.08 V, 125 C, 5% OCV | +0.099 ns in `func` and `bist`, +1.880 ns in `shift`; typ +1.472, fast +2.195 | sign-off, commit 68d03ed |
-| Hold | not negative at every corner | worst +0.047 ns (fast), +0.091 (typ), +0.186 (slow), every mode | sign-off, commit 68d03ed |
+| Core clock, setup | 137.5 MHz (7.2727 ns) at 1.08 V, 125 C, 5% OCV | +0.099 ns in `func` and `bist`, +3.161 ns in `shift`; typ +1.472, fast +2.195 | sign-off, commit c369ea9 |
+| Hold | not negative at every corner | worst +0.047 ns (fast), +0.091 (typ), +0.186 (slow), every mode | sign-off, commit c369ea9 |
 | Slew, capacitance, fanout | the Liberty limits, SRAM inputs included | 0 pins over in every mode and corner | sign-off `electrical` |
 | Clock pins | slew at most 150 ps at typ | worst 55.4 ps | sign-off `clocks` |
 | Placed setup | within about 5% of the period (-0.36 ns) | -0.119 ns, TNS -0.533 ns, `func` and `bist` | `make reports`, commit 3cd3a96 |
 | Cells | about 31,000 planned (`SH_UNITS` = 3) | 27,685 logic cells, 35,664 with buffers, pads and SRAMs (synthesis); 36,590 placed at the end | sign-off `size`, `placement` |
-| Trigger latency | at most 12 core cycles | 8 in every trigger | sign-off `bench`, commit 68d03ed |
-| Throughput | at most 1.0 core cycle per word | 1.0 | sign-off `bench`, commit 68d03ed |
-| Utilization | 53% of the core at the final layout | 53.3% (636,259 um2 of cells, 395,908 um2 of SRAM, core 1,391.04 um square; fill and decap left out) | sign-off `placement`, commit 68d03ed |
-| Die | at most 4,481,000 um2, the outline frozen at the RTL freeze | 2,116.80 um square, 4,480,842 um2 | sign-off `goals`, commit 68d03ed |
-| Static IR drop | 1.6% per rail at the workload's power | VDD 0.612%, VSS 0.417% at 63.6 mW | sign-off `ir`, `power`, commit 68d03ed |
-| Current density | under 70% of the DC limit at 1.25 times the workload | worst 0.675 of the limit (VSS Metal1 rail), 0 of 746,208 segments and vias over 0.70 | `make power_maps` on that run |
+| Trigger latency | at most 12 core cycles | 8 in every trigger | sign-off `bench`, commit c369ea9 |
+| Throughput | at most 1.0 core cycle per word | 1.0 | sign-off `bench`, commit c369ea9 |
+| Utilization | 53% of the core at the final layout | 53.3% (636,259 um2 of cells, 395,908 um2 of SRAM, core 1,391.04 um square; fill and decap left out) | sign-off `placement`, commit c369ea9 |
+| Die | at most 4,481,000 um2, the outline frozen at the RTL freeze | 2,116.80 um square, 4,480,842 um2 | sign-off `goals`, commit c369ea9 |
+| Static IR drop | 1.6% per rail at the workload's power | VDD 0.479%, VSS 0.314% at 63.6 mW | sign-off `ir`, `power`, commit c369ea9 |
+| Current density | under 70% of the DC limit at 1.25 times the workload | worst 0.531 of the limit (VSS Metal1 rail), 0 of 746,583 segments and vias over 0.70; every core pad 4.3 mA or more | `make power_maps` on that run |
 | Decoupling | none in the specification; estimated against 0.32 nC a cycle | about 2.8 nF on the die, 2.0 nF of it in 59,899 decap cells of the fill | doc/plan.rst (Power grid), runs/flow_decap.rst |
-| DRC, LVS | no marker, no fault | 0 markers (863 rules with density), LVS clean on 114,587 instances | sign-off `drc`, `lvs`, commit 68d03ed |
-| Density | the kit's density rules | pass, Activ 42.0%, GatPoly 19.0%, Metal1 44.2%, Metal2 37.3% | sign-off `drc` (its density deck), commit 68d03ed |
+| DRC, LVS | no marker, no fault | 0 markers (863 rules with density), LVS clean on 114,587 instances | sign-off `drc`, `lvs`, commit c369ea9 |
+| Density | the kit's density rules | pass, Activ 42.0%, GatPoly 19.0%, Metal1 44.2%, Metal2 37.3% | sign-off `drc` (its density deck), commit c369ea9 |
 | Routing | no violation, signals on Metal1 to Metal5 | 0 violations, 0 antenna nets | sign-off `routing`, `antenna`, `make check_layout` |
-| Gate-level scan, reset, BIST | every chain, no unknown control output, BIST pass and fail | pass: 9 chains, reset clean, BIST_RESULT 0 and 0x20 with a stuck bit in log 5 | `make gls`, netlist of commit 68d03ed |
+| Gate-level scan, reset, BIST | every chain, no unknown control output, BIST pass and fail | pass: 9 chains, reset clean, BIST_RESULT 0 and 0x20 with a stuck bit in log 5 | `make gls`, netlist of commit c369ea9 |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 85% (28 of 30, 17 of 20 caught; survivors listed by sign-off) | sign-off `mutants`, commit 68d03ed |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 85% (28 of 30, 17 of 20 caught; survivors listed by sign-off) | sign-off `mutants`, commit c369ea9 |
 
 Figures of runs are in runs/runs.csv, with a record for each run that decided something. The sign-off figures are in runs/signoff.csv. The flow's own routed reports (`make eco_reports`) extract the wires as sign-off does and give the same slacks.
 
@@ -81,8 +85,7 @@ An uninterrupted `make signoff SIGNOFF_ARGS=--record` in a fresh clone of the re
 
 ## Open items
 
-- The Metal1 rails' current density rose when the fill took decap cells, from 0.350 to 0.675 of the DC limit at 1.25 times the workload on VSS and from 0.353 to 0.509 on VDD, still under the 0.70 bar. The worst VSS segment lies just south of the keep-out. The decap cells add 0.045 mW of leakage and the current into the rails is unchanged (43.8 mA), so the rise lies in how the static analysis splits that current around the decap cells' pin shapes. The cause was not traced further (runs/flow_decap.rst).
-- Sign-off's static analysis feeds the grid unevenly from the ten core pads: the east pads and the north-western pair carry 10 to 18 mA each, the two other north pairs 0.1 to 1.3 mA (`make power_maps`, commit 68d03ed). The pad cells' LEF gives their supply pin as separate ports at the bond pad and along the pad ring, with no metal between them, so the split depends on which abstract shapes meet each bond pad. The silicon split was not analysed.
+- With the decap fill, sign-off's static analysis gives the Metal1 rails a higher current density and `VDD` a higher drop for the same cell currents: 0.531 of the DC limit on `VSS` and 0.479% on `VDD` (commit c369ea9), against 0.319 and 0.387% for the same layout with plain fill in a trial. One rail segment near the worst carries 55 uA beside decap cells and 4.2 uA beside plain fill. How the solver routes current through the decap cells' pin shapes was not traced further (runs/flow_pad_links.rst). The figure stays under the 0.70 bar.
 - The `core_clk` tree's latency spreads over 0.75 ns at the slow corner (sign-off `clocks`, skew figure), within the port-skew limits; the worst setup path keeps 0.099 ns. The decap fill changed no route and no slack, so no further attempt was made. The 867 configuration registers behind the 45 clock gates come on average 0.56 ns after the rest at the tree stage, one gate and its own small tree later. Of eleven changes to the tree stage, one (copies of the gates at their register groups) halved that spread and was taken through the whole flow, but sign-off's skew figure read 0.758 ns, the clock slew doubled and setup missed by 0.236 ns after the ECO rounds' rerouting, so it was reverted (runs/flow_cts_gated_skew.rst).
 - The tree and global-route stage scripts time `trg_data` hold with both corners in one session, which reads about -2.3 ns. `make stage_reports` times those checkpoints one corner a session, as sign-off does, and gives `trg_data` hold +2.0 ns or more everywhere; its only misses there are the chain heads' scan inputs in `func` and `bist` (-1.90 ns at slow), which the second ECO round gates (runs/flow_stage_reports.rst).
 - The ECO stages take up every signal wire and route the whole design again. The first tries failed in the resizer on the routed database (runs/flow_closure.rst); a later try that kept the wires and loaded the stored guides repaired as the stage does, but the detailed router stopped on pins without access point (DRT-1231), on nets it had kept and again on nets taken up for it, in each of nine attempts (runs/flow_eco_incremental.rst). Each round therefore changes the routes of nets that it did not touch; the second round absorbs that here.
