@@ -179,9 +179,11 @@ handoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds flow/handoff.tcl
 	for corner in slow typ fast; do \
 	    cp $(FLOW_DIR)/$(HANDOFF_SPEF_STAGE).$$corner.spef $(HANDOFF_DIR)/skarn_trg_$$corner.spef; \
 	done
-	for view in func_slow func_typ func_fast shift_slow bist_slow; do \
-	    MODE=$${view%_*} CORNER=$${view#*_} HANDOFF_DIR=$(HANDOFF_DIR) SPEF_STAGE=$(HANDOFF_SPEF_STAGE) \
-	        $(call OPENROAD,handoff_$$view,1) flow/handoff.tcl || exit 1; \
+	for session in model_func_slow model_func_typ model_func_fast \
+	        constraints_func_slow constraints_shift_slow constraints_bist_slow; do \
+	    fields=$$(echo $$session | tr _ ' '); set -- $$fields; \
+	    VIEW=$$1 MODE=$$2 CORNER=$$3 HANDOFF_DIR=$(HANDOFF_DIR) SPEF_STAGE=$(HANDOFF_SPEF_STAGE) \
+	        $(call OPENROAD,handoff_$$session,1) flow/handoff.tcl || exit 1; \
 	done
 	PINOUT_FILE=$(HANDOFF_DIR)/pinout.rst $(call OPENROAD,handoff_pinout,1) flow/pinout.tcl
 	@cmp -s $(HANDOFF_DIR)/pinout.rst doc/pinout.rst \

@@ -60,7 +60,7 @@ Hand-off views
      - the pinout page, written again from the database
      - ``make handoff`` compares it with the committed page and fails on any difference
 
-``make handoff`` fails when any of the 15 views above is missing or empty. Each timing model is written in a session that holds only its own corner's libraries, so the fast model carries the fast corner's delays. The fast corner takes the SRAM's fast view at -55 C, the only fast view the kit has, with the standard cells at -40 C. The SDC files resolve the port budgets against the built clock tree.
+``make handoff`` fails when any of the 15 views above is missing or empty. Each timing model is written in a session that holds only its own corner's libraries, so the fast model carries the fast corner's delays. The models are written from the ``func`` constraints without their board driver (``set_driving_cell``), since the model writer would count that driver's delay into every arc from an input. Your own input slews then apply at the pads. At the slow corner this makes the ``core_clk`` clock-tree arcs 0.128 ns shorter than with the driver. The SDC views keep the driver. The fast corner takes the SRAM's fast view at -55 C, the only fast view the kit has, with the standard cells at -40 C. The SDC files resolve the port budgets against the built clock tree.
 
 Pads
 ----
