@@ -52,3 +52,4 @@ pad_links_trial_1,2026-12-25,888a13f,3,signoff --only drc on trial,,,,,186,,,"ru
 pad_links_plain_fill,2026-12-25,888a13f,3,signoff --only power ir on trial,,,,,,,,"runs/flow_pad_links.rst: same links with plain fill in place of decap; VDD 0.387%, VSS 0.353%, Metal1 rails 0.337 and 0.319"
 pad_links_trial_2,2026-12-25,c369ea9,3,signoff --only drc on trial,,,,,0,,,"runs/flow_pad_links.rst: links clear of own TopMetal1 and every TopVia2 array; drc pass"
 signoff_5,2026-12-25,c369ea9,3,signoff,0.099,0.000,0.047,0,0,636259,53.3,"runs/flow_pad_links.rst: SIGNOFF PASS with the pad links, 29 checks; IR VDD 0.479%, VSS 0.314%; worst rail 0.531; least pad 4.30 mA; own scripts and hand-off pass; recorded in runs/signoff.csv"
+handoff_models,2026-12-25,90ba7c1,3,handoff,,,,,,,,"make handoff on the c369ea9 database: timing models without set_driving_cell, core_clk tree arcs 0.128 ns shorter at slow; SDC views unchanged; all 15 views written"
