@@ -18,7 +18,7 @@ Open, with figure and reason (see Open items): the `core_clk` spread of 0.75 ns 
 
 ### Since release 1.0
 
-The pad connections that the grid generator drew on the north and south sides stopped 2 um short of the core ring, so the north supply pads beyond the north-west corner fed the core only along the pad ring (0.1 to 1.3 mA each in sign-off's analysis). The power-grid stage now joins every such connection to its ring and gives each core `VDD` pad a strap of its own (runs/flow_pad_links.rst). The recorded run `make signoff SIGNOFF_ARGS=--record` on commit c369ea9 gives `SIGNOFF PASS` with 29 checks passed, the same slacks to the picosecond and the same netlist, static drop 0.479% (`VDD`) and 0.314% (`VSS`) against 0.612% and 0.417%, and every core pad 4.3 mA or more. The supply maps now fail a pad under a quarter of the even share, and `make handoff` fails on a missing view and writes the timing models without the board driver on the inputs (commit 90ba7c1, run with `make handoff` on the database of that sign-off run). No new release has been tagged.
+The pad connections that the grid generator drew on the north and south sides stopped 2 um short of the core ring, so the north supply pads beyond the north-west corner fed the core only along the pad ring (0.1 to 1.3 mA each in sign-off's analysis). Release 1.0's notes had put that split down to the pad cells' abstract, but the cause was in the layout. The power-grid stage now joins every such connection to its ring and gives each core `VDD` pad a strap of its own (runs/flow_pad_links.rst). The recorded run `make signoff SIGNOFF_ARGS=--record` on commit c369ea9 gives `SIGNOFF PASS` with 29 checks passed, the same slacks to the picosecond and the same netlist, static drop 0.479% (`VDD`) and 0.314% (`VSS`) against 0.612% and 0.417%, and every core pad 4.3 mA or more. The supply maps now fail a pad under a quarter of the even share, and `make handoff` fails on a missing view and writes the timing models without the board driver on the inputs (commit 90ba7c1, run with `make handoff` on the database of that sign-off run). No new release has been tagged.
 
 ## Targets
 
