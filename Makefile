@@ -195,6 +195,7 @@ handoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds flow/handoff.tcl
 	done
 	@echo "handoff: all $(words $(HANDOFF_VIEWS)) views written"
 	ls -l $(HANDOFF_DIR)
+	$(MAKE) handoff_check HANDOFF_DIR=$(HANDOFF_DIR)
 
 # Pinout page, generated from the routed database and committed
 .PHONY: pinout
@@ -354,5 +355,6 @@ signoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	signoff run signoff/skarn_trg.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own_checks || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff_check_cases || status=1; \
 	echo "signoff: sign-off command, own scripts and hand-off views finished, status $$status"; \
 	exit $$status

@@ -22,45 +22,52 @@ Hand-off views
    * - ``skarn_trg.lef``
      - all
      - abstract for placing the die in a package or a larger assembly, signal pins on Metal5 over the bond pads
-     - nothing
+     - ``make handoff_check``: its signal pins and directions against the netlist's and the models'; its geometry was not read back
    * - ``skarn_trg_slow.lib``
      - ``func``, slow
      - timing model for timing the die at the board or in a test set-up
-     - nothing
+     - ``make handoff_check``: read into a board netlist and timed against the netlist with the SPEF (below)
    * - ``skarn_trg_typ.lib``
      - ``func``, typ
      - as above
-     - nothing
+     - as above
    * - ``skarn_trg_fast.lib``
      - ``func``, fast
      - as above, for hold
-     - nothing
+     - as above
    * - ``skarn_trg_CORNER.spef``
      - slow, typ, fast
      - extracted wires with each corner's capacitance scale, for timing the netlist with your own tools
-     - the hand-off runs that write the timing models; sign-off extracts its own wires from the database with the same rules
+     - the hand-off runs that write the timing models, and ``make handoff_check``, which fails on any wired net without parasitics; sign-off extracts its own wires from the database with the same rules
    * - ``skarn_trg.v``
      - all
      - gate-level netlist for simulation and equivalence
-     - ``make gls`` (scan shift, four-state reset and BIST) reads the flow's copy of it
+     - ``make gls`` (scan shift, four-state reset and BIST) reads the flow's copy of it; ``make handoff_check`` times it with the SPEF and compares it with the other netlist and the DEF
    * - ``skarn_trg_pg.v``
      - all
      - netlist with supply connections
-     - nothing
+     - ``make handoff_check``: the same instances and signal connections as the netlist, every supply pin of every cell on its supply
    * - ``skarn_trg.def``
      - all
      - placed and routed design
-     - nothing; sign-off reads the database that it was written from
+     - ``make handoff_check``: its components, pins and signal nets against the netlists; sign-off reads the database that it was written from
    * - ``skarn_trg_MODE.sdc``
      - ``func``, ``shift``, ``bist``
      - constraints of each mode as the timing tool read them
-     - nothing; sign-off reads the project's own constraints
+     - ``make handoff_check`` reads the ``func`` view on the netlist and on the models and fails on any message; the ``shift`` and ``bist`` views were read by nothing; sign-off reads the project's own constraints
    * - ``pinout.rst``
      - all
      - the pinout page, written again from the database
      - ``make handoff`` compares it with the committed page and fails on any difference
 
-``make handoff`` fails when any of the 15 views above is missing or empty. Each timing model is written in a session that holds only its own corner's libraries, so the fast model carries the fast corner's delays. The models are written from the ``func`` constraints without their board driver (``set_driving_cell``), since the model writer would count that driver's delay into every arc from an input. Your own input slews then apply at the pads. At the slow corner this makes the ``core_clk`` clock-tree arcs 0.128 ns shorter than with the driver. The SDC views keep the driver. The fast corner takes the SRAM's fast view at -55 C, the only fast view the kit has, with the standard cells at -40 C. The SDC files resolve the port budgets against the built clock tree.
+``make handoff`` fails when any of the 15 views above is missing or empty, and ends with the read-back ``make handoff_check`` (runs/handoff_readback.rst). Each timing model is written in a session that holds only its own corner's libraries, so the fast model carries the fast corner's delays (``ring_clk`` to ``ring_dout`` 2.00 ns at fast and 4.98 ns at slow, at the first load point). The models are written from the ``func`` constraints without their board driver (``set_driving_cell``), since the model writer would count that driver's delay into every arc from an input. Your own input slews then apply at the pads. At the slow corner this makes the ``core_clk`` clock-tree arcs 0.128 ns shorter than with the driver. They are also written without the forwarded clock ``trg_clk`` and the lines that name it: the model writer took that generated clock as the clock of its own pin and left no arc from ``core_clk``, so that ``trg_data`` read -2.98 ns at the board against +4.71 ns in the netlist. The models now carry the divider's arc from the falling edge of ``core_clk`` to ``trg_clk``; define ``trg_clk`` on the die's pin as the SDC view does. The SDC views keep the driver and the forwarded clock. The fast corner takes the SRAM's fast view at -55 C, the only fast view the kit has, with the standard cells at -40 C. The SDC files resolve the port budgets against the built clock tree.
+
+How far the models can be trusted was measured by the read-back, each corner in sessions of its own, on a board netlist that instantiates the die once, against the netlist with the corner's SPEF, both with the ``func`` SDC view less its board driver:
+
+* At nominal delays (the SDC's OCV derate left out) the models give the netlist's port slacks within 0.027 ns, the largest at ``trg_data`` into 10 pF; the read-back fails beyond 0.05 ns.
+* The model writer computes every arc at nominal delay: it takes the derate out while it writes. Your derate then scales the clock-to-output arcs, without the common-path credit on ``core_clk`` that the netlist gets, and not the setup and hold arcs of the inputs. With the 5% derate, the models read ``trg_data`` up to 0.177 ns pessimistic and the inputs up to 0.371 ns optimistic (``ring_frame`` setup) and 0.205 ns optimistic (``din`` hold) at slow; at typical 0.222 and 0.129 ns, at fast 0.139 and 0.086 ns. Where an input margin is smaller than that, time the netlist with the SPEF. In the netlist at slow, ``din`` keeps 2.04 ns of setup and 1.66 ns of hold, ``ring_frame`` 13.74 ns of setup.
+* ``rst_n`` is budgeted by a ``set_max_delay -ignore_clock_latency``, which a model arc cannot carry; the model gives it 1.36 ns more slack than the netlist at slow. Reset assertion is asynchronous and its release is synchronized on the die (Power-up and reset).
+* The models list ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS`` as inputs without arcs, where the LEF has them as supply pins.
 
 Pads
 ----
@@ -161,4 +168,4 @@ Open items, each with its record in runs/:
 * Each ECO round routes every signal net again (runs/flow_eco_incremental.rst).
 * Five mutants survive sign-off's draws, each traced as unobservable at the pins (runs/bench_first_pass.rst), and the testbench does not see two variants of the second review's fixes (runs/review_cases.rst).
 * With the decap fill, sign-off's static analysis gives the Metal1 rails a higher current density (0.531 of the limit on ``VSS``, against 0.319 with plain fill) and ``VDD`` a higher drop, for the same cell currents. How its solver routes current through the decap cells' pin shapes was not traced (runs/flow_pad_links.rst).
-* The LEF, the Liberty models, the netlist with supplies, the DEF and the SDC files were read by nothing after they were written.
+* The Liberty models hold no OCV on the inputs' setup and hold arcs, which the model writer computes at nominal delay: up to 0.37 ns optimistic at slow against the netlist (runs/handoff_readback.rst). The ``shift`` and ``bist`` SDC views and the LEF's geometry were not read back.

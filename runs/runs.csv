@@ -53,3 +53,4 @@ pad_links_plain_fill,2026-12-25,888a13f,3,signoff --only power ir on trial,,,,,,
 pad_links_trial_2,2026-12-25,c369ea9,3,signoff --only drc on trial,,,,,0,,,"runs/flow_pad_links.rst: links clear of own TopMetal1 and every TopVia2 array; drc pass"
 signoff_5,2026-12-25,c369ea9,3,signoff,0.099,0.000,0.047,0,0,636259,53.3,"runs/flow_pad_links.rst: SIGNOFF PASS with the pad links, 29 checks; IR VDD 0.479%, VSS 0.314%; worst rail 0.531; least pad 4.30 mA; own scripts and hand-off pass; recorded in runs/signoff.csv"
 handoff_models,2026-12-25,90ba7c1,3,handoff,,,,,,,,"make handoff on the c369ea9 database: timing models without set_driving_cell, core_clk tree arcs 0.128 ns shorter at slow; SDC views unchanged; all 15 views written"
+handoff_readback,2026-12-25,c369ea9,3,handoff read-back,,,,,,,,"runs/handoff_readback.rst: models of 90ba7c1 fail (trg_clk arcs from itself, trg_data -2.98 ns at the board against +4.71); new models within 0.027 ns of the netlist at nominal delays, inputs up to 0.371 ns optimistic with the 5% derate at slow; netlists and DEF agree; 7 spoilt views fail"
