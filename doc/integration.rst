@@ -22,7 +22,7 @@ Hand-off views
    * - ``skarn_trg.lef``
      - all
      - abstract for placing the die in a package or a larger assembly, signal pins on Metal5 over the bond pads
-     - ``make handoff_check``: its signal pins and directions against the netlist's and the models'; its geometry was not read back
+     - ``make handoff_check``: its size and every pin's shapes against the DEF, each signal pin on its bond pad and each supply on the bond pads of its supply pads, and its signal pins and directions against the netlist's and the models'
    * - ``skarn_trg_slow.lib``
      - ``func``, slow
      - timing model for timing the die at the board or in a test set-up
@@ -50,11 +50,11 @@ Hand-off views
    * - ``skarn_trg.def``
      - all
      - placed and routed design
-     - ``make handoff_check``: its components, pins and signal nets against the netlists; sign-off reads the database that it was written from
+     - ``make handoff_check``: its components, pins and signal nets against the netlists, its pins' shapes against the LEF; sign-off reads the database that it was written from
    * - ``skarn_trg_MODE.sdc``
      - ``func``, ``shift``, ``bist``
      - constraints of each mode as the timing tool read them
-     - ``make handoff_check`` reads the ``func`` view on the netlist and on the models and fails on any message; the ``shift`` and ``bist`` views were read by nothing; sign-off reads the project's own constraints
+     - ``make handoff_check`` reads the ``func`` view on the netlist at every corner and on the models, and the ``shift`` and ``bist`` views on the netlist at slow, and fails on any message; sign-off reads the project's own constraints
    * - ``pinout.rst``
      - all
      - the pinout page, written again from the database
@@ -168,4 +168,4 @@ Open items, each with its record in runs/:
 * Each ECO round routes every signal net again (runs/flow_eco_incremental.rst).
 * Five mutants survive sign-off's draws, each traced as unobservable at the pins (runs/bench_first_pass.rst), and the testbench does not see two variants of the second review's fixes (runs/review_cases.rst).
 * With the decap fill, sign-off's static analysis gives the Metal1 rails a higher current density (0.531 of the limit on ``VSS``, against 0.319 with plain fill) and ``VDD`` a higher drop, for the same cell currents. How its solver routes current through the decap cells' pin shapes was not traced (runs/flow_pad_links.rst).
-* The Liberty models hold no OCV on the inputs' setup and hold arcs, which the model writer computes at nominal delay: up to 0.37 ns optimistic at slow against the netlist (runs/handoff_readback.rst). The ``shift`` and ``bist`` SDC views and the LEF's geometry were not read back.
+* The Liberty models hold no OCV on the inputs' setup and hold arcs, which the model writer computes at nominal delay: up to 0.37 ns optimistic at slow against the netlist (runs/handoff_readback.rst). The read-back does not place the LEF in any assembly, and no tool but sign-off's ``drc`` and ``lvs`` reads the GDS.

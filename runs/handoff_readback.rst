@@ -54,11 +54,12 @@ Checks that now run
 ``make handoff`` ends with ``make handoff_check``:
 
 - scripts/handoff_check.sh runs scripts/handoff_check.tcl four times a corner (netlist and model, nominal and derated). The netlist sessions fail on any message while the SDC view or the SPEF is read, and on any driver without parasitics except the 453 clock-tree dummy loads, which drive no net, and the 49 pin nets, which join only the pad cell's and the bond pad's ``pad`` pins. The model sessions fail on any message while the model or the SDC view is read, where the netlist, the abstract and the model differ in a signal pin or its direction, and, at nominal delays, where a port's slack differs from the netlist's by more than 0.05 ns. The derated sessions write their differences and do not judge them.
-- scripts/handoff_netlists.py reads the netlist, the netlist with supplies and the DEF: the same 114,587 instances with the same cells and signal connections, every LEF supply pin of every cell on its supply net (229,482 pins), no signal pin on a supply except the bond pads over the supply pads, and each of the DEF's 36,322 signal nets joining the same 125,238 pins and ports as in the netlist.
+- The same script reads the ``shift`` and ``bist`` SDC views on the netlist at slow, with the SPEF, and fails on any message.
+- scripts/handoff_design.py reads the netlist, the netlist with supplies, the DEF and the abstract: the same 114,587 instances with the same cells and signal connections, every LEF supply pin of every cell on its supply net (229,482 pins), no signal pin on a supply except the bond pads over the supply pads, each of the DEF's 36,322 signal nets joining the same 125,238 pins and ports as in the netlist, the abstract as large as the DEF's die with the DEF's 53 pins in the same shapes, and a pin shape on the outline of each of the 67 bond pads: the signal's own, or the supply's of a supply pad.
 
-The read-back of the three corners took 69 s and the netlists 4 s; ``make handoff`` took 2 min 10 s in all, the views included.
+The read-back of the three corners took 69 s and the netlists 4 s on an otherwise idle machine, and ``make handoff`` 2 min 10 s in all with the views. With the ``shift`` and ``bist`` views and the abstract added, ``make handoff_check`` took 1 min 48 s while a CI run shared the machine.
 
-``make handoff_check_cases`` (run by ``make signoff``) spoils one view at a time in a copy and expects the read-back to fail with a named line. All seven did:
+``make handoff_check_cases`` (run by ``make signoff``) spoils one view at a time in a copy and expects the read-back to fail with a named line. All eight did:
 
 ========================== ===================================================================
 Case                       Failure
@@ -66,6 +67,7 @@ Case                       Failure
 model_forwarded_clock      the model does not read cleanly: STA-1212, timing group from output port (the fault above)
 model_setup_shifted        the model differs from the netlist at 1 check: ``din[4]`` setup, 2.275 against 2.075 ns
 abstract_pin_missing       pin ``ring_dout`` is in the netlist but not in the abstract
+abstract_pin_moved         pin ``din[0]`` has other shapes in the abstract than in the DEF, and none on its bond pad
 spef_net_missing           the SPEF misses 1 net: ``u_core.u_cfg.select[0]_reg/Q`` drives ``_00000_`` without parasitics
 sdc_unknown_port           the SDC view does not read cleanly: port ``trg_valid`` not found
 netlist_supply_swapped     ``_30829_``: supply pin VDD is on VSS, not VDD
@@ -77,4 +79,4 @@ The views of commit 90ba7c1 fail the read-back in the same way as the first case
 What was not read
 -----------------
 
-The GDS is read by sign-off's ``drc`` and ``lvs``, and no other tool. The ``shift`` and ``bist`` SDC views and the LEF's geometry beyond its pins were not read back. The models list the four supplies as plain inputs without arcs, where the abstract has them as supply pins; the check accepts that and says so.
+The GDS is read by sign-off's ``drc`` and ``lvs``, and no other tool. The LEF's obstructions were not compared with anything, and the abstract was not placed in an assembly. The models list the four supplies as plain inputs without arcs, where the abstract has them as supply pins; the check accepts that and says so.

@@ -64,14 +64,14 @@ power_maps_cases: $(POWER_MAPS_CASES)
 power_maps_case_%: tests/cases/power_maps/%.sh
 	$(call run_case,power_maps_cases,$(CHECK_DIR)/power_cases,POWER_MAPS_IR=$(SIGNOFF_IR_DIR) POWER_MAPS_RUN="$(POWER_MAPS_RUN)")
 
-# Read-back of the hand-off views (scripts/handoff_check.sh, scripts/handoff_netlists.py):
-# the timing views at each corner, one corner a session, and the netlists against the DEF.
+# Read-back of the hand-off views (scripts/handoff_check.sh, scripts/handoff_design.py):
+# the timing views at each corner, one corner a session, and the netlists, the DEF and the abstract.
 # At nominal delays the Liberty model must give the netlist's port slacks within
 # HANDOFF_MODEL_TOLERANCE_NS: its arcs are tables in load and slew, and the board's 10 pF
 # falls between their points.
 HANDOFF_CHECK_DIR ?= $(CHECK_DIR)/handoff
 HANDOFF_MODEL_TOLERANCE_NS = 0.05
-HANDOFF_NETLISTS_RUN = python3 scripts/handoff_netlists.py
+HANDOFF_DESIGN_RUN = python3 scripts/handoff_design.py
 HANDOFF_CASES = $(patsubst tests/cases/handoff/%.sh,handoff_case_%,$(wildcard tests/cases/handoff/*.sh))
 
 .PHONY: handoff_check handoff_check_cases
@@ -81,7 +81,8 @@ handoff_check:
 	for corner in slow typ fast; do \
 	    scripts/handoff_check.sh $$corner $(HANDOFF_MODEL_TOLERANCE_NS) $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR) || exit 1; \
 	done
-	$(HANDOFF_NETLISTS_RUN) $(HANDOFF_DIR)
+	scripts/handoff_check.sh slow $(HANDOFF_MODEL_TOLERANCE_NS) $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR) shift bist
+	$(HANDOFF_DESIGN_RUN) $(HANDOFF_DIR)
 
 # Each spoilt view in tests/cases/handoff must fail the read-back with the line that the case expects.
 # The timing cases read the slow corner only.
@@ -92,4 +93,4 @@ handoff_check_cases: $(HANDOFF_CASES)
 handoff_case_%: tests/cases/handoff/%.sh
 	$(call run_case,handoff_check_cases,$(CHECK_DIR)/handoff_cases,HANDOFF_VIEWS=$(HANDOFF_DIR) \
 	    HANDOFF_TIMING_RUN="scripts/handoff_check.sh slow $(HANDOFF_MODEL_TOLERANCE_NS)" \
-	    HANDOFF_NETLISTS_RUN="$(HANDOFF_NETLISTS_RUN)")
+	    HANDOFF_DESIGN_RUN="$(HANDOFF_DESIGN_RUN)")

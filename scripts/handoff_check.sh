@@ -3,41 +3,52 @@
 # nominal and at derated delays, in sessions of their own (scripts/handoff_check.tcl).
 # The model must give the netlist's port slacks at nominal delays within the tolerance;
 # at derated delays the differences are written to OUT_DIR and printed, not judged.
-# usage: scripts/handoff_check.sh CORNER TOLERANCE_NS HANDOFF_DIR OUT_DIR
+# With MODE..., only the netlist is read, with the SDC view of each mode at derated delays.
+# usage: scripts/handoff_check.sh CORNER TOLERANCE_NS HANDOFF_DIR OUT_DIR [MODE...]
 set -e
 corner=$1
 tolerance=$2
 handoff_dir=$3
 out_dir=$4
-if [ -z "$corner" ] || [ -z "$handoff_dir" ] || [ -z "$out_dir" ] || [ -z "$tolerance" ]; then
-    echo "handoff_check: FAIL usage: scripts/handoff_check.sh CORNER TOLERANCE_NS HANDOFF_DIR OUT_DIR"
+if [ -z "$corner" ] || [ -z "$tolerance" ] || [ -z "$handoff_dir" ] || [ -z "$out_dir" ]; then
+    echo "handoff_check: FAIL usage: scripts/handoff_check.sh CORNER TOLERANCE_NS HANDOFF_DIR OUT_DIR [MODE...]"
     exit 1
 fi
+shift 4
 mkdir -p "$out_dir"
-for delays in nominal derated; do
-    for view in netlist model; do
-        log=$out_dir/${view}_${corner}_$delays.log
-        compare=""
-        if [ $view = model ]; then
-            compare=$out_dir/netlist_${corner}_$delays.slack
-        fi
-        if [ $delays = nominal ]; then
-            export TOLERANCE_NS=$tolerance
-        else
-            unset TOLERANCE_NS
-        fi
-        if ! HANDOFF_DIR=$handoff_dir CORNER=$corner VIEW=$view DELAYS=$delays \
-                SLACK_FILE=$out_dir/${view}_${corner}_$delays.slack COMPARE_FILE=$compare \
-                openroad -no_init -no_splash -exit -threads 4 scripts/handoff_check.tcl > "$log" 2>&1; then
-            grep "^handoff_check:" "$log" || tail -n 5 "$log"
-            echo "handoff_check: FAIL $view $corner $delays (log $log)"
-            exit 1
-        fi
-        if ! grep -q "slacks of [0-9]* ports" "$log"; then
-            tail -n 5 "$log"
-            echo "handoff_check: FAIL $view $corner $delays ended without its slacks (log $log)"
-            exit 1
-        fi
-        grep "^handoff_check:" "$log"
+
+# One session: VIEW DELAYS MODE NAME [COMPARE_FILE]
+session() {
+    log=$out_dir/$4.log
+    if ! HANDOFF_DIR=$handoff_dir CORNER=$corner VIEW=$1 DELAYS=$2 MODE=$3 \
+            SLACK_FILE=$out_dir/$4.slack COMPARE_FILE=$5 \
+            openroad -no_init -no_splash -exit -threads 4 scripts/handoff_check.tcl > "$log" 2>&1; then
+        grep "^handoff_check:" "$log" || tail -n 5 "$log"
+        echo "handoff_check: FAIL $1 $3 $corner $2 (log $log)"
+        exit 1
+    fi
+    if ! grep -q "slacks of [0-9]* ports" "$log"; then
+        tail -n 5 "$log"
+        echo "handoff_check: FAIL $1 $3 $corner $2 ended without its slacks (log $log)"
+        exit 1
+    fi
+    grep "^handoff_check:" "$log"
+}
+
+if [ $# -gt 0 ]; then
+    unset TOLERANCE_NS
+    for mode in "$@"; do
+        session netlist derated "$mode" "netlist_${mode}_${corner}_derated"
     done
+    exit 0
+fi
+
+for delays in nominal derated; do
+    if [ $delays = nominal ]; then
+        export TOLERANCE_NS=$tolerance
+    else
+        unset TOLERANCE_NS
+    fi
+    session netlist $delays func "netlist_${corner}_$delays"
+    session model $delays func "model_${corner}_$delays" "$out_dir/netlist_${corner}_$delays.slack"
 done

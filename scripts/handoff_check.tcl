@@ -2,7 +2,7 @@
 #
 # One corner a session, as the views are written. VIEW selects what the session loads:
 #   netlist  the gate-level netlist with the kit's libraries of the corner, the corner's SPEF
-#            and the functional SDC view
+#            and the SDC view of MODE (func unless given)
 #   model    the abstract LEF and the corner's Liberty model, instantiated once in a board
 #            netlist whose ports carry the die's pin names, with the same SDC view
 # DELAYS selects the delays: nominal leaves out the SDC's OCV derate, as the model writer
@@ -17,8 +17,13 @@ set corner $::env(CORNER)
 set view $::env(VIEW)
 set delays $::env(DELAYS)
 set slack_file $::env(SLACK_FILE)
+set mode [expr {[info exists ::env(MODE)] && $::env(MODE) ne "" ? $::env(MODE) : "func"}]
+if {$mode ne "func" && $view ne "netlist"} {
+    puts "handoff_check: FAIL the models are of mode func only, not $mode"
+    exit 1
+}
 set work_dir [file dirname $slack_file]
-set session "handoff_check: $view $corner $delays:"
+set session "handoff_check: $view $mode $corner $delays:"
 
 proc fail {message} {
     global session
@@ -136,7 +141,7 @@ proc read_slacks {path} {
 }
 
 set netlist $handoff_dir/skarn_trg.v
-set sdc_view $handoff_dir/skarn_trg_func.sdc
+set sdc_view $handoff_dir/skarn_trg_$mode.sdc
 set lef_view $handoff_dir/skarn_trg.lef
 set model_view $handoff_dir/skarn_trg_$corner.lib
 set spef_view $handoff_dir/skarn_trg_$corner.spef
@@ -255,7 +260,7 @@ if {$view eq "netlist"} {
 }
 
 set ::clock_tree_built 1
-set constraints $work_dir/${view}_${corner}_$delays.sdc
+set constraints $work_dir/${view}_${mode}_${corner}_$delays.sdc
 set dropped [session_constraints $sdc_view $constraints $view $delays]
 set text [messages_of [list read_sdc $constraints]]
 if {[regexp -line {^.*(WARNING|ERROR).*$} $text line]} {

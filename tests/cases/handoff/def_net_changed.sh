@@ -16,4 +16,4 @@ if count != 1:
 open(path, "w").write(text[:start] + line + text[end:])
 print("def_net_changed:" + line)
 PYTHON
-exec $HANDOFF_NETLISTS_RUN "$CASE_DIR/views"
+exec $HANDOFF_DESIGN_RUN "$CASE_DIR/views"

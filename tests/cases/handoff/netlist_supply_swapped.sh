@@ -13,4 +13,4 @@ pin = text.index(".VDD(VDD)", at)
 open(path, "w").write(text[:pin] + ".VDD(VSS)" + text[pin + len(".VDD(VDD)"):])
 print("netlist_supply_swapped: " + text[at:text.index("(", at)].strip() + " has VDD on VSS")
 PYTHON
-exec $HANDOFF_NETLISTS_RUN "$CASE_DIR/views"
+exec $HANDOFF_DESIGN_RUN "$CASE_DIR/views"

@@ -1,4 +1,4 @@
-"""Read-back of the hand-off netlists and DEF.
+"""Read-back of the hand-off netlists, DEF and LEF abstract.
 
 The netlist, the netlist with supplies and the DEF must describe one design:
   - every instance of the netlist is in the netlist with supplies, with the same cell and the
@@ -9,10 +9,13 @@ The netlist, the netlist with supplies and the DEF must describe one design:
     bond pads over the supply pad cells, each on its pad's supply;
   - the DEF's components are the same instances with the same cells, its pins are the
     netlist's ports and the four supplies, and each of its signal nets joins the same
-    instance pins and ports as the net of that name in the netlist.
+    instance pins and ports as the net of that name in the netlist;
+  - the abstract is as large as the DEF's die, has the DEF's pins with the same shapes, and
+    every signal pin is the outline of its bond pad, and every supply has one port on the
+    outline of the bond pad of each of its supply pads.
 Any line that the parsers do not recognise fails the check.
 
-usage: handoff_netlists.py HANDOFF_DIR [LEF...], with the cells' LEFs from CELL_LEFS by default
+usage: handoff_design.py HANDOFF_DIR [LEF...], with the cells' LEFs from CELL_LEFS by default
 """
 
 import os
@@ -28,7 +31,7 @@ DIE = "skarn_trg"
 
 
 def fail(message):
-    print(f"handoff_netlists: FAIL {message}")
+    print(f"handoff_design: FAIL {message}")
     sys.exit(1)
 
 
@@ -199,6 +202,161 @@ def read_def(path):
     return components, pins, nets
 
 
+def read_def_geometry(path):
+    """Database units, die area and pins of the DEF: pins as {pin: {(layer, x1, y1, x2, y2)}}
+    in database units, each port's boxes moved to its place."""
+    units = None
+    die = None
+    pins = {}
+    section = False
+    statement = ""
+    with open(path) as def_file:
+        for line in def_file:
+            words = line.split()
+            if not words:
+                continue
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = int(words[3])
+            elif words[0] == "DIEAREA":
+                numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                if len(numbers) != 4:
+                    fail(f"unparsed DIEAREA in {path}: {line.strip()}")
+                die = tuple(numbers)
+            elif words[0] == "PINS":
+                section = True
+            elif words[:2] == ["END", "PINS"]:
+                section = False
+            elif section:
+                statement += " " + line.strip()
+                if not statement.rstrip().endswith(";"):
+                    continue
+                pin, boxes = parse_def_pin(path, statement)
+                pins[pin] = boxes
+                statement = ""
+    if units is None or die is None or not pins:
+        fail(f"{path} lacks its units, its die area or its pins")
+    return units, die, pins
+
+
+def parse_def_pin(path, statement):
+    fields = statement.split()
+    if fields[0] != "-" or fields[-1] != ";":
+        fail(f"unparsed pin in {path}: {statement[:200]}")
+    name = plain_name(fields[1])
+    boxes = set()
+    ports = re.split(r"\+ PORT\b", statement)
+    if len(ports) == 1:
+        ports = ["", statement]
+    for port in ports[1:]:
+        place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", port)
+        layers = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+        if not place or not layers:
+            fail(f"unparsed port of pin {name} in {path}: {port[:200]}")
+        if place.group(3) != "N":
+            fail(f"pin {name} in {path} has orientation {place.group(3)}, which this check does not turn")
+        x, y = int(place.group(1)), int(place.group(2))
+        for layer, x1, y1, x2, y2 in layers:
+            boxes.add((layer, x + int(x1), y + int(y1), x + int(x2), y + int(y2)))
+    return name, boxes
+
+
+def read_abstract(path, units):
+    """Size and pins of the abstract, as {pin: {(layer, x1, y1, x2, y2)}} in database units."""
+    size = None
+    pins = {}
+    pin = None
+    layer = None
+    in_die = False
+    with open(path) as lef:
+        for line in lef:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                in_die = words[1] == DIE
+            elif not in_die:
+                continue
+            elif words[0] == "SIZE" and len(words) == 4 and words[2] == "BY":
+                size = (round(float(words[1]) * units), round(float(words[3]) * units))
+            elif words[0] == "PIN":
+                pin = words[1]
+                pins[pin] = set()
+            elif words[0] == "LAYER" and pin:
+                layer = words[1]
+            elif words[0] == "RECT" and pin:
+                if len(words) != 5 or layer is None:
+                    fail(f"unparsed RECT of pin {pin} in {path}: {line.strip()}")
+                x1, y1, x2, y2 = (round(float(word) * units) for word in words[1:])
+                pins[pin].add((layer, x1, y1, x2, y2))
+            elif words[0] == "END" and len(words) >= 2 and words[1] == pin:
+                pin = None
+                layer = None
+            elif words[0] == "OBS":
+                pin = None
+    if size is None or not pins:
+        fail(f"{path} has no macro {DIE} with a size and pins")
+    return size, pins
+
+
+def check_abstract(handoff_dir, pg_instances, def_components_path, problems):
+    """The abstract against the DEF's die, pins and bond pads; returns what was compared."""
+    units, die, def_pins = read_def_geometry(def_components_path)
+    size, lef_pins = read_abstract(f"{handoff_dir}/{DIE}.lef", units)
+    if (die[0], die[1]) != (0, 0) or (die[2], die[3]) != size:
+        problems.append(f"the abstract is {size[0] / units} by {size[1] / units} um, the DEF's die {die}")
+    for pin in sorted(set(lef_pins) | set(def_pins)):
+        if lef_pins.get(pin) != def_pins.get(pin):
+            problems.append(f"pin {pin} has other shapes in the abstract than in the DEF")
+    # Bond pads as outlines in database units, from the DEF's components
+    outlines = {}
+    components = read_def_placements(def_components_path)
+    for name, (cell, x, y) in components.items():
+        if cell.startswith("bondpad_"):
+            side = int(re.fullmatch(r"bondpad_(\d+)x\1", cell).group(1)) * units
+            outlines[name] = (x, y, x + side, y + side)
+    bonded = 0
+    for name, outline in outlines.items():
+        pad = pg_instances.get(name[len(BOND_PAD_PREFIX):])
+        if pad is None:
+            problems.append(f"bond pad {name} is over no pad cell")
+            continue
+        connection = pg_instances[name][1].get("pad")
+        pin = SUPPLY_PADS.get(pad[0], connection)
+        boxes = {box[1:] for box in lef_pins.get(pin, ())}
+        if outline not in boxes:
+            problems.append(f"no shape of pin {pin} in the abstract on bond pad {name}")
+        else:
+            bonded += 1
+    return len(lef_pins), bonded
+
+
+def read_def_placements(path):
+    """Components of the DEF as {name: (cell, x, y)}."""
+    placements = {}
+    section = False
+    statement = ""
+    with open(path) as def_file:
+        for line in def_file:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "COMPONENTS":
+                section = True
+                continue
+            if words[:2] == ["END", "COMPONENTS"]:
+                break
+            if not section:
+                continue
+            statement += " " + line.strip()
+            if not statement.rstrip().endswith(";"):
+                continue
+            place = re.search(r"^\s*- (\S+) (\S+) .*\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", statement)
+            if place:
+                placements[plain_name(place.group(1))] = (place.group(2), int(place.group(3)), int(place.group(4)))
+            statement = ""
+    return placements
+
+
 def netlist_nets(ports, instances, supply_pins):
     """Signal nets of a netlist as {net: {(instance, pin)}}, with ("PIN", port) for a port.
     A concatenation on a bus pin gives its bits from the most significant down."""
@@ -223,7 +381,7 @@ def netlist_nets(ports, instances, supply_pins):
 
 def main():
     if len(sys.argv) < 2:
-        fail("usage: handoff_netlists.py HANDOFF_DIR [LEF...]")
+        fail("usage: handoff_design.py HANDOFF_DIR [LEF...]")
     handoff_dir = sys.argv[1]
     lefs = sys.argv[2:] or os.environ.get("CELL_LEFS", "").split()
     if not lefs:
@@ -304,14 +462,17 @@ def main():
         if net not in def_nets and not (len(members) == 1 and next(iter(members))[0] != "PIN"):
             problems.append(f"net {net} of the netlist is not in the DEF")
 
+    abstract_pins, bonded = check_abstract(handoff_dir, pg_instances, f"{handoff_dir}/{DIE}.def", problems)
+
     if problems:
         for problem in problems[:20]:
             print(f"    {problem}")
-        fail(f"{len(problems)} differences between the netlists and the DEF")
-    print(f"handoff_netlists: PASS, {len(instances)} instances with the same cells and signal connections "
+        fail(f"{len(problems)} differences between the netlists, the DEF and the abstract")
+    print(f"handoff_design: PASS, {len(instances)} instances with the same cells and signal connections "
           f"in both netlists and the DEF, {len(def_nets)} signal nets with the same {joined} pins, "
           f"{supply_pins} supply pins on their nets, "
-          f"{len(ports)} signal ports and {len(supply_ports)} supplies")
+          f"{len(ports)} signal ports and {len(supply_ports)} supplies; the abstract's {abstract_pins} pins "
+          f"as in the DEF, on all {bonded} bond pads")
 
 
 main()

@@ -62,7 +62,7 @@ You need the installed tools: Yosys (with read_slang), OpenROAD, Verilator, Icar
 | `make pinout` | doc/pinout.rst, every pad's cell, side, position and bond-pad centre, from the routed database |
 | `make signoff` | every stage to GDS, the whole sign-off run, the project's own scripts below and the hand-off views |
 
-The project's own scripts cover what sign-off leaves to the project: `make gls` (gate-level scan shift through every chain, four-state reset in Icarus, BIST passing and failing on an injected fault), `make check_layout` (utilization, keep-out, pads and pins, macro orientation, chains and routing layers on the routed design), `make power_maps` (IR drop and current density of VDD and VSS from sign-off's per-segment currents, at 1.25 times the workload's current against 70% of the technology LEF's DC limit), and `make handoff_check` (the hand-off views read back: the Liberty models timed on a board netlist against the netlist with the SPEF at each corner, the SDC and SPEF views read without a message, and the two netlists and the DEF compared instance by instance and net by net). Each has fault cases that must fail (`make gls_cases`, `make check_floorplan_cases`, `make check_layout_cases`, `make power_maps_cases`, `make handoff_check_cases`), kept in tests/cases. The density rules are left to sign-off, which runs the kit's density deck in `drc`.
+The project's own scripts cover what sign-off leaves to the project: `make gls` (gate-level scan shift through every chain, four-state reset in Icarus, BIST passing and failing on an injected fault), `make check_layout` (utilization, keep-out, pads and pins, macro orientation, chains and routing layers on the routed design), `make power_maps` (IR drop and current density of VDD and VSS from sign-off's per-segment currents, at 1.25 times the workload's current against 70% of the technology LEF's DC limit), and `make handoff_check` (the hand-off views read back: the Liberty models timed on a board netlist against the netlist with the SPEF at each corner, the SDC and SPEF views read without a message, the two netlists and the DEF compared instance by instance and net by net, and the LEF's pins against the DEF and the bond pads). Each has fault cases that must fail (`make gls_cases`, `make check_floorplan_cases`, `make check_layout_cases`, `make power_maps_cases`, `make handoff_check_cases`), kept in tests/cases. The density rules are left to sign-off, which runs the kit's density deck in `drc`.
 
 The chip is one flat level, so sign-off timing is flat timing.
 
@@ -91,5 +91,5 @@ An uninterrupted `make signoff SIGNOFF_ARGS=--record` in a fresh clone of the re
 - The ECO stages take up every signal wire and route the whole design again. The first tries failed in the resizer on the routed database (runs/flow_closure.rst); a later try that kept the wires and loaded the stored guides repaired as the stage does, but the detailed router stopped on pins without access point (DRT-1231), on nets it had kept and again on nets taken up for it, in each of nine attempts (runs/flow_eco_incremental.rst). Each round therefore changes the routes of nets that it did not touch; the second round absorbs that here.
 - Five mutants survive in sign-off's draws (commits 298f04c and 68d03ed): the BIST guard count running two cycles longer (rtl/mbist.sv), the test-mode reset bypass stuck off on recognizer 0 (rtl/rst_ctrl.sv), the command word loaded while the ring is idle (rtl/cfg_regs.sv), a log address changed while its memory is disabled (rtl/edge_log.sv), and recognizer 3's stage valid flag without reset (rtl/word_rec.sv). Each was traced through the RTL and changes nothing that the pins and registers can show under the specification: the BIST duration is not specified, the bypass differs only in the two cycles after a test-mode reset release, before any word can reach the recognizer, the command word is loaded again in the cycle the command is taken, the address is loaded again in every cycle that enables the memory, and the flag loads 0 from its idle input while the core clock runs in reset. No test can catch them, so they stay listed (runs/bench_first_pass.rst).
 - The testbench does not see two variants of the second review's fixes (runs/review_cases.rst). A FIFO read side that closes one core cycle late after a soft reset takes one more word in mid-traffic, within the bench's allowance, because the specification does not fix the core cycle in which a ring write takes effect. Priming by the reset term alone cannot be seen, since the first word after every reset carries the gap bit and primes by that path.
-- The Liberty models of the hand-off hold no OCV on the inputs' setup and hold arcs, since the model writer computes every arc at nominal delay. With the 5% derate they read the inputs up to 0.371 ns optimistic at slow against the netlist with the SPEF (`ring_frame` setup; `din` hold 0.205 ns), and `trg_data` up to 0.177 ns pessimistic; the integration notes give the figures for each corner (runs/handoff_readback.rst). The `shift` and `bist` SDC views and the LEF's geometry were not read back.
+- The Liberty models of the hand-off hold no OCV on the inputs' setup and hold arcs, since the model writer computes every arc at nominal delay. With the 5% derate they read the inputs up to 0.371 ns optimistic at slow against the netlist with the SPEF (`ring_frame` setup; `din` hold 0.205 ns), and `trg_data` up to 0.177 ns pessimistic; the integration notes give the figures for each corner (runs/handoff_readback.rst).
 - Timing-driven global placement stays off: tried again on the frozen netlist, it aborted in the timing engine's required-time search (runs/flow_timing_driven_place.rst).
