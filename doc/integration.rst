@@ -160,7 +160,7 @@ At the workload the worst static drop is 5.74 mV (0.479%) on ``VDD`` and 3.77 mV
 Sign-off and open items
 -----------------------
 
-The die is one flat level, so sign-off timing is flat timing. ``signoff`` is run on ``signoff/skarn_trg.toml``. The run on commit c369ea9 gives ``SIGNOFF PASS``: setup +0.099 ns in ``func`` and ``bist`` at ``slow_1p08V_125C``, +1.472 ns at typical and +2.195 ns at fast, and +3.161 ns in ``shift`` at slow; hold +0.186 ns at slow, +0.091 ns at typical and +0.047 ns at ``fast_1p32V_m40C``, the same in every mode. DRC shows no marker and LVS matches 114,587 instances. The figures at the fast corner take the SRAMs' -55 C view.
+The die is one flat level, so sign-off timing is flat timing. ``signoff`` is run on ``signoff/skarn_trg.toml``. The recorded run on commit 36a4467, release 1.1, gives ``SIGNOFF PASS``, and so does the release run on a clean rebuild of that commit (runs/release_1_1.rst): setup +0.099 ns in ``func`` and ``bist`` at ``slow_1p08V_125C``, +1.472 ns at typical and +2.195 ns at fast, and +3.161 ns in ``shift`` at slow; hold +0.186 ns at slow, +0.091 ns at typical and +0.047 ns at ``fast_1p32V_m40C``, the same in every mode. DRC shows no marker and LVS matches 114,587 instances. The figures at the fast corner take the SRAMs' -55 C view.
 
 Open items, each with its record in runs/:
 

@@ -54,3 +54,6 @@ pad_links_trial_2,2026-12-25,c369ea9,3,signoff --only drc on trial,,,,,0,,,"runs
 signoff_5,2026-12-25,c369ea9,3,signoff,0.099,0.000,0.047,0,0,636259,53.3,"runs/flow_pad_links.rst: SIGNOFF PASS with the pad links, 29 checks; IR VDD 0.479%, VSS 0.314%; worst rail 0.531; least pad 4.30 mA; own scripts and hand-off pass; recorded in runs/signoff.csv"
 handoff_models,2026-12-25,90ba7c1,3,handoff,,,,,,,,"make handoff on the c369ea9 database: timing models without set_driving_cell, core_clk tree arcs 0.128 ns shorter at slow; SDC views unchanged; all 15 views written"
 handoff_readback,2026-12-25,c369ea9,3,handoff read-back,,,,,,,,"runs/handoff_readback.rst: models of 90ba7c1 fail (trg_clk arcs from itself, trg_data -2.98 ns at the board against +4.71); new models within 0.027 ns of the netlist at nominal delays, inputs up to 0.371 ns optimistic with the 5% derate at slow; netlists and DEF agree; 7 spoilt views fail"
+signoff_6,2026-12-25,36a4467,3,signoff,0.099,0.000,0.047,0,0,636259,53.3,"make signoff --record in the working build (flow stages unchanged since c369ea9): SIGNOFF PASS, 29 checks; own scripts and cases, hand-off views, their read-back and its 8 cases pass; 50 min"
+release_1_1_rebuild,2026-12-25,36a4467,3,signoff,0.099,0.000,0.047,0,0,636259,53.3,"runs/release_1_1.rst: fresh clone, empty build, make signoff --record: SIGNOFF PASS, 29 checks, own scripts, hand-off and read-back with all cases, 7,486 s; checkpoints byte-equal to the working build"
+release_1_1_release_run,2026-12-25,36a4467,3,signoff --release,0.099,0.000,0.047,0,0,636259,53.3,"runs/release_1_1.rst: signoff run --release on the clean rebuild: SIGNOFF PASS, 30 checks with lock, goals and record; 861 s"

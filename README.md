@@ -4,45 +4,52 @@ SKARN-TRG is the 16-channel setup/hold and pattern trigger chip of a mixed-signa
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed, repaired and filled design of the sign-off run of commit c369ea9 (`make routed_image`): the eight SRAMs along the north edge, the logic below them, and the free north-east keep-out.
+The picture is the routed, repaired and filled design (`make routed_image`; the layout of the sign-off runs of commits c369ea9 and 36a4467 is the same): the eight SRAMs along the north edge, the logic below them, and the free north-east keep-out.
 
-**Status: signed off.** The full-size design is routed, repaired, filled with decap cells, streamed to GDS with seal ring and fill, and the whole sign-off run (`make signoff SIGNOFF_ARGS=--record` on commit c369ea9, 2026-12-25) gives `SIGNOFF PASS` with 29 checks passed, the die-area goal of the frozen outline among them, and 5 not applicable (frozen, rebuilt, levels and faults have nothing to judge, and record had just been written). The project's own scripts and their fault cases pass, and the hand-off views are written, in the same command. Nothing stands in signoff/pending.
+**Status: signed off, release 1.1.** The full-size design is routed, repaired, filled with decap cells, streamed to GDS with seal ring and fill, and the whole sign-off run (`make signoff SIGNOFF_ARGS=--record` on commit 36a4467, 2026-12-25) gives `SIGNOFF PASS` with 29 checks passed, the die-area goal of the frozen outline among them, and 5 not applicable (frozen, rebuilt, levels and faults have nothing to judge, and record had just been written). The project's own scripts and their fault cases pass, and the hand-off views are written and read back, in the same command. Nothing stands in signoff/pending.
+
+## Release 1.1
+
+Release 1.1 is commit 36a4467, tagged `v1.1`. It was signed off by the recorded run `make signoff SIGNOFF_ARGS=--record` on that commit and rebuilt from a fresh clone of it with an empty build folder: the same command gave `SIGNOFF PASS` in 2 h 5 min with every checkpoint byte for byte equal, the own scripts, the hand-off views, their read-back and all fault cases passed, and `signoff run signoff/skarn_trg.toml --release` on that build gave `SIGNOFF PASS` with 30 checks passed, the lock, the die goal and the recorded figures among them (runs/release_1_1.rst).
+
+Closed in this release:
+
+- The pad connections that the grid generator drew on the north and south sides stopped 2 um short of the core ring, so the north supply pads beyond the north-west corner fed the core only along the pad ring (0.1 to 1.3 mA each in sign-off's analysis). Release 1.0's notes had put that split down to the pad cells' abstract, but the cause was in the layout. The power-grid stage now joins every such connection to its ring and gives each core `VDD` pad a strap of its own (runs/flow_pad_links.rst): static drop 0.479% (`VDD`) and 0.314% (`VSS`) against 0.612% and 0.417%, worst rail 0.531 of the DC limit against 0.675, and every core pad 4.3 mA or more, with the same netlist and the same slacks to the picosecond. The supply maps now fail a pad under a quarter of the even share.
+- The hand-off's timing models are written without the board driver on the inputs, which the model writer counted into every arc, and without the forwarded clock `trg_clk`, which it took as the clock of its own pin: it had given `trg_clk` arcs from itself and none from `core_clk`, so that `trg_data` read -2.98 ns at the board against +4.71 ns in the netlist. `make handoff` fails on a missing view and reads every view back: the models against the netlist with the SPEF at each corner (within 0.027 ns at nominal delays), the SDC and SPEF views without a message, both netlists and the DEF instance by instance and net by net, and the LEF's pins against the DEF and the bond pads (runs/handoff_readback.rst).
+
+Open, with figure and reason (see Open items): the `core_clk` spread of 0.75 ns behind the 45 clock gates, the ECO rounds that route every net again, the five surviving mutants and the two variants of the review's fixes that the testbench does not see, the Metal1 current density that sign-off's solver gives beside decap cells (0.531 of the limit, against 0.319 with plain fill), the timing models' missing OCV on the inputs' checks (up to 0.371 ns optimistic at slow), and timing-driven placement, which stays off.
 
 ## Release 1.0
 
-Release 1.0 is commit ea83a4b, tagged `v1.0`. It was signed off by the recorded run `make signoff SIGNOFF_ARGS=--record` on commit 68d03ed, whose flow and bench are those of the release, and rebuilt from a fresh clone of ea83a4b with an empty build folder: the same command gave `SIGNOFF PASS` with every checkpoint byte for byte equal, the own scripts and their fault cases passed, and `signoff run signoff/skarn_trg.toml --release` on that build gave `SIGNOFF PASS` with 30 checks passed, the lock, the die goal and the recorded figures among them (runs/release_1_0.rst).
+Release 1.0 is commit ea83a4b, tagged `v1.0`, superseded by release 1.1. It was signed off by the recorded run `make signoff SIGNOFF_ARGS=--record` on commit 68d03ed, whose flow and bench are those of the release, and rebuilt from a fresh clone of ea83a4b with an empty build folder: the same command gave `SIGNOFF PASS` with every checkpoint byte for byte equal, the own scripts and their fault cases passed, and `signoff run signoff/skarn_trg.toml --release` on that build gave `SIGNOFF PASS` with 30 checks passed, the lock, the die goal and the recorded figures among them (runs/release_1_0.rst).
 
 Closed in this release: the full-size design at its targets in every mode and corner, the frozen outline with the die goal, decap cells in the fill, the second review's five cases with a run that takes each fix out, the hand-off views run by `make signoff`, and the pinout generated from the routed database.
 
 Open, with figure and reason (see Open items): the `core_clk` spread of 0.75 ns behind the 45 clock gates, the ECO rounds that route every net again, the five surviving mutants and the two variants of the review's fixes that the testbench does not see, the Metal1 current density of 0.675 of the limit after the decap fill, the uneven per-pad current split of the abstract pad model, and timing-driven placement, which stays off.
 
-### Since release 1.0
-
-The pad connections that the grid generator drew on the north and south sides stopped 2 um short of the core ring, so the north supply pads beyond the north-west corner fed the core only along the pad ring (0.1 to 1.3 mA each in sign-off's analysis). Release 1.0's notes had put that split down to the pad cells' abstract, but the cause was in the layout. The power-grid stage now joins every such connection to its ring and gives each core `VDD` pad a strap of its own (runs/flow_pad_links.rst). The recorded run `make signoff SIGNOFF_ARGS=--record` on commit c369ea9 gives `SIGNOFF PASS` with 29 checks passed, the same slacks to the picosecond and the same netlist, static drop 0.479% (`VDD`) and 0.314% (`VSS`) against 0.612% and 0.417%, and every core pad 4.3 mA or more. The supply maps now fail a pad under a quarter of the even share, and `make handoff` fails on a missing view and writes the timing models without the board driver on the inputs (commit 90ba7c1, run with `make handoff` on the database of that sign-off run). The first read-back of the hand-off views found the timing models' forwarded clock wrong: the model writer had given `trg_clk` arcs from itself and none from `core_clk`, so that `trg_data` read -2.98 ns at the board against +4.71 ns in the netlist. The models are now written without that generated clock, give the netlist's port slacks within 0.027 ns at nominal delays, and `make handoff` reads every view back and fails on a difference (runs/handoff_readback.rst). No new release has been tagged.
-
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 137.5 MHz (7.2727 ns) at 1.08 V, 125 C, 5% OCV | +0.099 ns in `func` and `bist`, +3.161 ns in `shift`; typ +1.472, fast +2.195 | sign-off, commit c369ea9 |
-| Hold | not negative at every corner | worst +0.047 ns (fast), +0.091 (typ), +0.186 (slow), every mode | sign-off, commit c369ea9 |
+| Core clock, setup | 137.5 MHz (7.2727 ns) at 1.08 V, 125 C, 5% OCV | +0.099 ns in `func` and `bist`, +3.161 ns in `shift`; typ +1.472, fast +2.195 | sign-off, commit 36a4467 |
+| Hold | not negative at every corner | worst +0.047 ns (fast), +0.091 (typ), +0.186 (slow), every mode | sign-off, commit 36a4467 |
 | Slew, capacitance, fanout | the Liberty limits, SRAM inputs included | 0 pins over in every mode and corner | sign-off `electrical` |
 | Clock pins | slew at most 150 ps at typ | worst 55.4 ps | sign-off `clocks` |
 | Placed setup | within about 5% of the period (-0.36 ns) | -0.119 ns, TNS -0.533 ns, `func` and `bist` | `make reports`, commit 3cd3a96 |
 | Cells | about 31,000 planned (`SH_UNITS` = 3) | 27,685 logic cells, 35,664 with buffers, pads and SRAMs (synthesis); 36,590 placed at the end | sign-off `size`, `placement` |
-| Trigger latency | at most 12 core cycles | 8 in every trigger | sign-off `bench`, commit c369ea9 |
-| Throughput | at most 1.0 core cycle per word | 1.0 | sign-off `bench`, commit c369ea9 |
-| Utilization | 53% of the core at the final layout | 53.3% (636,259 um2 of cells, 395,908 um2 of SRAM, core 1,391.04 um square; fill and decap left out) | sign-off `placement`, commit c369ea9 |
-| Die | at most 4,481,000 um2, the outline frozen at the RTL freeze | 2,116.80 um square, 4,480,842 um2 | sign-off `goals`, commit c369ea9 |
-| Static IR drop | 1.6% per rail at the workload's power | VDD 0.479%, VSS 0.314% at 63.6 mW | sign-off `ir`, `power`, commit c369ea9 |
-| Current density | under 70% of the DC limit at 1.25 times the workload | worst 0.531 of the limit (VSS Metal1 rail), 0 of 746,583 segments and vias over 0.70; every core pad 4.3 mA or more | `make power_maps` on that run |
+| Trigger latency | at most 12 core cycles | 8 in every trigger | sign-off `bench`, commit 36a4467 |
+| Throughput | at most 1.0 core cycle per word | 1.0 | sign-off `bench`, commit 36a4467 |
+| Utilization | 53% of the core at the final layout | 53.3% (636,259 um2 of cells, 395,908 um2 of SRAM, core 1,391.04 um square; fill and decap left out) | sign-off `placement`, commit 36a4467 |
+| Die | at most 4,481,000 um2, the outline frozen at the RTL freeze | 2,116.80 um square, 4,480,842 um2 | sign-off `goals`, commit 36a4467 |
+| Static IR drop | 1.6% per rail at the workload's power | VDD 0.479%, VSS 0.314% at 63.6 mW | sign-off `ir`, `power`, commit 36a4467 |
+| Current density | under 70% of the DC limit at 1.25 times the workload | worst 0.531 of the limit (VSS Metal1 rail), 0 of 746,608 judged segments and vias over 0.70 (381,440 VDD, 365,168 VSS); every core pad 4.3 mA or more | `make power_maps` on that run |
 | Decoupling | none in the specification; estimated against 0.32 nC a cycle | about 2.8 nF on the die, 2.0 nF of it in 59,899 decap cells of the fill | doc/plan.rst (Power grid), runs/flow_decap.rst |
-| DRC, LVS | no marker, no fault | 0 markers (863 rules with density), LVS clean on 114,587 instances | sign-off `drc`, `lvs`, commit c369ea9 |
+| DRC, LVS | no marker, no fault | 0 markers (863 rules with density), LVS clean on 114,587 instances | sign-off `drc`, `lvs`, commit 36a4467 |
 | Density | the kit's density rules | pass, Activ 42.0%, GatPoly 19.0%, Metal1 44.2%, Metal2 37.3% | sign-off `drc` (its density deck), commit c369ea9 |
 | Routing | no violation, signals on Metal1 to Metal5 | 0 violations, 0 antenna nets | sign-off `routing`, `antenna`, `make check_layout` |
-| Gate-level scan, reset, BIST | every chain, no unknown control output, BIST pass and fail | pass: 9 chains, reset clean, BIST_RESULT 0 and 0x20 with a stuck bit in log 5 | `make gls`, netlist of commit c369ea9 |
+| Gate-level scan, reset, BIST | every chain, no unknown control output, BIST pass and fail | pass: 9 chains, reset clean, BIST_RESULT 0 and 0x20 with a stuck bit in log 5 | `make gls`, netlist of commit 36a4467 |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 85% (28 of 30, 17 of 20 caught; survivors listed by sign-off) | sign-off `mutants`, commit c369ea9 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 85% (28 of 30, 17 of 20 caught; survivors listed by sign-off) | sign-off `mutants`, commit 36a4467 |
 
 Figures of runs are in runs/runs.csv, with a record for each run that decided something. The sign-off figures are in runs/signoff.csv. The flow's own routed reports (`make eco_reports`) extract the wires as sign-off does and give the same slacks.
 
@@ -73,7 +80,7 @@ The chip is one flat level, so sign-off timing is flat timing.
 - doc/design_review.rst: the review of the plan
 - doc/integration.rst: notes for chip integration, with the hand-off views
 - doc/pinout.rst: the pads and their bond-pad coordinates, generated from the routed database
-- runs/: the table of runs and the record of each run that decided something; runs/release_1_0.rst records the release
+- runs/: the table of runs and the record of each run that decided something; runs/release_1_1.rst and runs/release_1_0.rst record the releases
 
 ## RTL freeze
 
@@ -81,11 +88,11 @@ The RTL is frozen at commit 697eafe. Coverage runs in CI from the freeze on. Any
 
 ## Rebuild
 
-An uninterrupted `make signoff SIGNOFF_ARGS=--record` in a fresh clone of the release commit ea83a4b, from a build folder that did not exist, gave `SIGNOFF PASS` with 29 checks passed in 1 h 54 min, and the own scripts with all their fault cases and the hand-off views passed in the same command. The synthesis netlist, every checkpoint from the floorplan to `final.odb`, and the final netlist and DEF are byte for byte equal to those of the signed-off run (runs/release_1_0.rst). Earlier rebuilds of commits e5314bd and 66da997 did the same for the flow before the decap fill (runs/signoff_clean_rebuild.rst).
+An uninterrupted `make signoff SIGNOFF_ARGS=--record` in a fresh clone of the release commit 36a4467, from a build folder that did not exist, gave `SIGNOFF PASS` with 29 checks passed in 2 h 5 min, and the own scripts, the hand-off views and their read-back passed with all their fault cases in the same command. The synthesis netlist, every checkpoint from the floorplan to `final.odb`, and the final netlists and DEF are byte for byte equal to those of the signed-off run; the SPEF files differ only in their date, and the GDS in its dates and the order of the top cell's elements (runs/release_1_1.rst). Earlier rebuilds did the same for release 1.0 (runs/release_1_0.rst) and for the flow before the decap fill (runs/signoff_clean_rebuild.rst).
 
 ## Open items
 
-- With the decap fill, sign-off's static analysis gives the Metal1 rails a higher current density and `VDD` a higher drop for the same cell currents: 0.531 of the DC limit on `VSS` and 0.479% on `VDD` (commit c369ea9), against 0.319 and 0.387% for the same layout with plain fill in a trial. One rail segment near the worst carries 55 uA beside decap cells and 4.2 uA beside plain fill. How the solver routes current through the decap cells' pin shapes was not traced further (runs/flow_pad_links.rst). The figure stays under the 0.70 bar.
+- With the decap fill, sign-off's static analysis gives the Metal1 rails a higher current density and `VDD` a higher drop for the same cell currents: 0.531 of the DC limit on `VSS` and 0.479% on `VDD` (commits c369ea9 and 36a4467), against 0.319 and 0.387% for the same layout with plain fill in a trial. One rail segment near the worst carries 55 uA beside decap cells and 4.2 uA beside plain fill. How the solver routes current through the decap cells' pin shapes was not traced further (runs/flow_pad_links.rst). The figure stays under the 0.70 bar.
 - The `core_clk` tree's latency spreads over 0.75 ns at the slow corner (sign-off `clocks`, skew figure), within the port-skew limits; the worst setup path keeps 0.099 ns. The decap fill changed no route and no slack, so no further attempt was made. The 867 configuration registers behind the 45 clock gates come on average 0.56 ns after the rest at the tree stage, one gate and its own small tree later. Of eleven changes to the tree stage, one (copies of the gates at their register groups) halved that spread and was taken through the whole flow, but sign-off's skew figure read 0.758 ns, the clock slew doubled and setup missed by 0.236 ns after the ECO rounds' rerouting, so it was reverted (runs/flow_cts_gated_skew.rst).
 - The tree and global-route stage scripts time `trg_data` hold with both corners in one session, which reads about -2.3 ns. `make stage_reports` times those checkpoints one corner a session, as sign-off does, and gives `trg_data` hold +2.0 ns or more everywhere; its only misses there are the chain heads' scan inputs in `func` and `bist` (-1.90 ns at slow), which the second ECO round gates (runs/flow_stage_reports.rst).
 - The ECO stages take up every signal wire and route the whole design again. The first tries failed in the resizer on the routed database (runs/flow_closure.rst); a later try that kept the wires and loaded the stored guides repaired as the stage does, but the detailed router stopped on pins without access point (DRT-1231), on nets it had kept and again on nets taken up for it, in each of nine attempts (runs/flow_eco_incremental.rst). Each round therefore changes the routes of nets that it did not touch; the second round absorbs that here.
