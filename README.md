@@ -25,7 +25,7 @@ Release 1.0 is commit ea83a4b, tagged `v1.0`, superseded by release 1.1. It was 
 
 Closed in this release: the full-size design at its targets in every mode and corner, the frozen outline with the die goal, decap cells in the fill, the second review's five cases with a run that takes each fix out, the hand-off views run by `make signoff`, and the pinout generated from the routed database.
 
-Open, with figure and reason (see Open items): the `core_clk` spread of 0.75 ns behind the 45 clock gates, the ECO rounds that route every net again, the five surviving mutants and the two variants of the review's fixes that the testbench does not see, the Metal1 current density of 0.675 of the limit after the decap fill, the uneven per-pad current split of the abstract pad model, and timing-driven placement, which stays off.
+Open, with figure and reason (see Open items): the `core_clk` spread of 0.75 ns behind the 45 clock gates, the ECO rounds that route every net again, the five surviving mutants and the two variants of the review's fixes that the testbench does not see, the Metal1 current density of 0.675 of the limit after the decap fill, the uneven per-pad current split, then put down to the pad cells' abstract and found in the layout for release 1.1, and timing-driven placement, which stays off.
 
 ## Targets
 
