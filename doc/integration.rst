@@ -64,8 +64,8 @@ Hand-off views
 
 How far the models can be trusted was measured by the read-back, each corner in sessions of its own, on a board netlist that instantiates the die once, against the netlist with the corner's SPEF, both with the ``func`` SDC view less its board driver:
 
-* At nominal delays (the SDC's OCV derate left out) the models give the netlist's port slacks within 0.027 ns, the largest at ``trg_data`` into 10 pF; the read-back fails beyond 0.05 ns.
-* The model writer computes every arc at nominal delay: it takes the derate out while it writes. Your derate then scales the clock-to-output arcs, without the common-path credit on ``core_clk`` that the netlist gets, and not the setup and hold arcs of the inputs. With the 5% derate, the models read ``trg_data`` up to 0.177 ns pessimistic and the inputs up to 0.371 ns optimistic (``ring_frame`` setup) and 0.205 ns optimistic (``din`` hold) at slow; at typical 0.222 and 0.129 ns, at fast 0.139 and 0.086 ns. Where an input margin is smaller than that, time the netlist with the SPEF. In the netlist at slow, ``din`` keeps 2.04 ns of setup and 1.66 ns of hold, ``ring_frame`` 13.74 ns of setup.
+* The model writer computes every arc at nominal delay: it takes the derate out while it writes. At the board your derate then scales the model's delay arcs but not its setup and hold arcs, which are checks. Each input's setup and hold constraints therefore carry an OCV margin, edge by edge: the slack that the 5% derate takes from that pin in the netlist with the SPEF, measured in the session that writes the model. At slow the margins reach 0.371 ns (``ring_frame`` setup) and 0.239 ns (``din`` hold), at typical 0.222 ns and at fast 0.139 ns. Use the models with the SDC's derate. Without it, they read the inputs pessimistic by their margins.
+* With the 5% derate the models give the netlist's input slacks within 0.001 ns at every corner, and the read-back fails beyond 0.05 ns. The clock-to-output arcs are derated at the board without the common-path credit on ``core_clk`` that the netlist gets, so ``trg_data`` reads up to 0.177 ns pessimistic at slow (0.115 ns at typical, 0.080 ns at fast); the read-back fails on an output that reads more than 0.05 ns optimistic. In the netlist at slow, ``din`` keeps 2.04 ns of setup and 1.66 ns of hold, ``ring_frame`` 13.74 ns of setup.
 * ``rst_n`` is budgeted by a ``set_max_delay -ignore_clock_latency``, which a model arc cannot carry; the model gives it 1.36 ns more slack than the netlist at slow. Reset assertion is asynchronous and its release is synchronized on the die (Power-up and reset).
 * The models list ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS`` as inputs without arcs, where the LEF has them as supply pins.
 
@@ -168,4 +168,4 @@ Open items, each with its record in runs/:
 * Each ECO round routes every signal net again (runs/flow_eco_incremental.rst).
 * Five mutants survive sign-off's draws, each traced as unobservable at the pins (runs/bench_first_pass.rst), and the testbench does not see two variants of the second review's fixes (runs/review_cases.rst).
 * With the decap fill, sign-off's static analysis gives the Metal1 rails a higher current density (0.531 of the limit on ``VSS``, against 0.319 with plain fill) and ``VDD`` a higher drop, for the same cell currents. How its solver routes current through the decap cells' pin shapes was not traced (runs/flow_pad_links.rst).
-* The Liberty models hold no OCV on the inputs' setup and hold arcs, which the model writer computes at nominal delay: up to 0.37 ns optimistic at slow against the netlist (runs/handoff_readback.rst). The read-back does not place the LEF in any assembly, and no tool but sign-off's ``drc`` and ``lvs`` reads the GDS.
+* The Liberty models read ``trg_data`` up to 0.177 ns pessimistic at slow with the derate, since the board gets no common-path credit inside the die (runs/handoff_readback.rst). The read-back does not place the LEF in any assembly, and no tool but sign-off's ``drc`` and ``lvs`` reads the GDS.

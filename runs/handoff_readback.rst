@@ -48,24 +48,55 @@ fast   -0.080 to +0.139 ns                      -0.079 to +0.086 ns
 
 The model writer takes the derating factors out while it computes the arcs (``write_timing_model`` in this OpenSTA moves them aside and restores them after), so every arc is at nominal delay. At the board the derate then scales the clock-to-output arcs, without the common-path credit that the netlist gets on ``core_clk``, which makes ``trg_data`` 0.18 ns pessimistic at slow. It does not scale the setup and hold arcs of the inputs, which are checks, so those read up to 0.37 ns optimistic at slow. The models cannot carry the OCV of the input paths. The integration notes say so, and name the netlist with the SPEF for input margins below these figures. At the slow corner the inputs keep 2.04 ns of setup (``din``) and 13.74 ns (``ring_frame``) in the netlist.
 
+OCV margins in the models
+-------------------------
+
+Run: ``make handoff`` with the margins below, on the same database (commit 36a4467, release 1.1, whose flow checkpoints equal those of c369ea9), 2026-12-25, 3 min 25 s with the read-back; the hand-off cases then on those views, 33 s at four jobs.
+
+The model writer's arcs cannot hold the derate, and the board's derate reaches only delay arcs, so the derated table above left every input optimistic. flow/handoff.tcl now reads each input's setup and hold slack on both edges in the session that writes the model, once with the SDC's derate and once after ``unset_timing_derate``, and adds the difference to the matching ``rise_constraint`` or ``fall_constraint`` of the written model. Clock inputs are left out. The model writer's output is otherwise unchanged. Largest margins added:
+
+====== =================== =================== ====================== ===============
+Corner ``din`` setup, hold ``ring_din`` setup  ``ring_frame`` setup   ``rst_n`` setup
+====== =================== =================== ====================== ===============
+slow   0.239, 0.239 ns     0.176 ns            0.371 ns               0.038 ns
+typ    0.149, 0.149 ns     0.110 ns            0.222 ns               0.024 ns
+fast   0.098, 0.098 ns     0.072 ns            0.139 ns               0.014 ns
+====== =================== =================== ====================== ===============
+
+``din`` setup and hold get the same margin, since both checks of a bit run through the same pad, flop and clock branch. Model minus netlist over the 45 compared ports, inputs and outputs apart:
+
+====== ========== ======================= ======================= ========================= =========================
+Corner Delays     Inputs, setup           Inputs, hold            Outputs, setup            Outputs, hold
+====== ========== ======================= ======================= ========================= =========================
+slow   nominal    -0.371 to 0.000 ns      -0.205 to 0.000 ns      0.000 to +0.008 ns        +0.006 to +0.027 ns
+slow   derated    0.000                   0.000                   -0.177 to 0.000 ns        -0.173 to +0.007 ns
+typ    derated    0.000                   0.000                   -0.115 to 0.000 ns        -0.113 to +0.006 ns
+fast   derated    0.000                   0.000                   -0.080 to 0.000 ns        -0.079 to +0.004 ns
+====== ========== ======================= ======================= ========================= =========================
+
+The margins are taken from the netlist timing that the read-back compares with, so the exact match of the inputs with the derate shows that each margin reached its own pin, check and edge in the written file; it is no independent estimate of OCV. The models are now meant for use with the derate, and read the inputs pessimistic by their margins without it.
+
+The read-back now judges the derated sessions: an input whose slack differs by more than 0.05 ns either way fails, and so does an output that reads more than 0.05 ns optimistic, since the board's derate on clock-to-output arcs has no common-path credit and leaves ``trg_data`` pessimistic. The nominal differences are written and not judged. The models of release 1.1 fail it at slow on 68 input checks (``ring_frame`` setup: netlist 13.737 ns, model 14.108 ns). A ninth case, ``model_ocv_left_out``, lowers ``ring_frame``'s setup constraints at slow by 0.37 ns and fails with that line; ``model_setup_shifted`` now fails at derated delays (``din[4]`` setup: netlist 2.036 ns, model 1.836 ns).
+
 Checks that now run
 -------------------
 
 ``make handoff`` ends with ``make handoff_check``:
 
-- scripts/handoff_check.sh runs scripts/handoff_check.tcl four times a corner (netlist and model, nominal and derated). The netlist sessions fail on any message while the SDC view or the SPEF is read, and on any driver without parasitics except the 453 clock-tree dummy loads, which drive no net, and the 49 pin nets, which join only the pad cell's and the bond pad's ``pad`` pins. The model sessions fail on any message while the model or the SDC view is read, where the netlist, the abstract and the model differ in a signal pin or its direction, and, at nominal delays, where a port's slack differs from the netlist's by more than 0.05 ns. The derated sessions write their differences and do not judge them.
+- scripts/handoff_check.sh runs scripts/handoff_check.tcl four times a corner (netlist and model, nominal and derated). The netlist sessions fail on any message while the SDC view or the SPEF is read, and on any driver without parasitics except the 453 clock-tree dummy loads, which drive no net, and the 49 pin nets, which join only the pad cell's and the bond pad's ``pad`` pins. The model sessions fail on any message while the model or the SDC view is read, and where the netlist, the abstract and the model differ in a signal pin or its direction. With the derate they fail where an input's slack differs from the netlist's by more than 0.05 ns, or an output's is more than 0.05 ns larger (OCV margins in the models, above). The nominal sessions write their differences and do not judge them.
 - The same script reads the ``shift`` and ``bist`` SDC views on the netlist at slow, with the SPEF, and fails on any message.
 - scripts/handoff_design.py reads the netlist, the netlist with supplies, the DEF and the abstract: the same 114,587 instances with the same cells and signal connections, every LEF supply pin of every cell on its supply net (229,482 pins), no signal pin on a supply except the bond pads over the supply pads, each of the DEF's 36,322 signal nets joining the same 125,238 pins and ports as in the netlist, the abstract as large as the DEF's die with the DEF's 53 pins in the same shapes, and a pin shape on the outline of each of the 67 bond pads: the signal's own, or the supply's of a supply pad.
 
 The read-back of the three corners took 69 s and the netlists 4 s on an otherwise idle machine, and ``make handoff`` 2 min 10 s in all with the views. With the ``shift`` and ``bist`` views and the abstract added, ``make handoff_check`` took 1 min 48 s while a CI run shared the machine.
 
-``make handoff_check_cases`` (run by ``make signoff``) spoils one view at a time in a copy and expects the read-back to fail with a named line. All eight did:
+``make handoff_check_cases`` (run by ``make signoff``) spoils one view at a time in a copy and expects the read-back to fail with a named line. All nine did, on the views with the OCV margins:
 
 ========================== ===================================================================
 Case                       Failure
 ========================== ===================================================================
 model_forwarded_clock      the model does not read cleanly: STA-1212, timing group from output port (the fault above)
-model_setup_shifted        the model differs from the netlist at 1 check: ``din[4]`` setup, 2.275 against 2.075 ns
+model_setup_shifted        the model differs from the netlist at 1 check: ``din[4]`` setup, model 1.836 ns, netlist 2.036 ns, with the derate
+model_ocv_left_out         the model differs from the netlist at 1 check: ``ring_frame`` setup, model 14.107 ns, netlist 13.737 ns, with the derate
 abstract_pin_missing       pin ``ring_dout`` is in the netlist but not in the abstract
 abstract_pin_moved         pin ``din[0]`` has other shapes in the abstract than in the DEF, and none on its bond pad
 spef_net_missing           the SPEF misses 1 net: ``u_core.u_cfg.select[0]_reg/Q`` drives ``_00000_`` without parasitics

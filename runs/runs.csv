@@ -57,3 +57,4 @@ handoff_readback,2026-12-25,c369ea9,3,handoff read-back,,,,,,,,"runs/handoff_rea
 signoff_6,2026-12-25,36a4467,3,signoff,0.099,0.000,0.047,0,0,636259,53.3,"make signoff --record in the working build (flow stages unchanged since c369ea9): SIGNOFF PASS, 29 checks; own scripts and cases, hand-off views, their read-back and its 8 cases pass; 50 min"
 release_1_1_rebuild,2026-12-25,36a4467,3,signoff,0.099,0.000,0.047,0,0,636259,53.3,"runs/release_1_1.rst: fresh clone, empty build, make signoff --record: SIGNOFF PASS, 29 checks, own scripts, hand-off and read-back with all cases, 7,486 s; checkpoints byte-equal to the working build"
 release_1_1_release_run,2026-12-25,36a4467,3,signoff --release,0.099,0.000,0.047,0,0,636259,53.3,"runs/release_1_1.rst: signoff run --release on the clean rebuild: SIGNOFF PASS, 30 checks with lock, goals and record; 861 s"
+handoff_ocv_margins,2026-12-25,36a4467,3,handoff,,,,,,,,"runs/handoff_readback.rst: models with OCV margins on the inputs' setup and hold (largest 0.371 ns slow, 0.222 typ, 0.139 fast); with the derate inputs match the netlist within 0.001 ns, trg_data 0.177 ns pessimistic at slow; release 1.1 models fail the new read-back on 68 input checks; 9 cases fail as expected"

@@ -66,9 +66,9 @@ power_maps_case_%: tests/cases/power_maps/%.sh
 
 # Read-back of the hand-off views (scripts/handoff_check.sh, scripts/handoff_design.py):
 # the timing views at each corner, one corner a session, and the netlists, the DEF and the abstract.
-# At nominal delays the Liberty model must give the netlist's port slacks within
-# HANDOFF_MODEL_TOLERANCE_NS: its arcs are tables in load and slew, and the board's 10 pF
-# falls between their points.
+# With the OCV derate the Liberty model must give the netlist's input slacks within
+# HANDOFF_MODEL_TOLERANCE_NS, and no output slack more than that above the netlist's: its arcs
+# are tables in load and slew, and the board's 10 pF falls between their points.
 HANDOFF_CHECK_DIR ?= $(CHECK_DIR)/handoff
 HANDOFF_MODEL_TOLERANCE_NS = 0.05
 HANDOFF_DESIGN_RUN = python3 scripts/handoff_design.py

@@ -1,8 +1,9 @@
 #!/bin/sh
 # Read-back of the hand-off timing views at one corner: the netlist and the model, each at
 # nominal and at derated delays, in sessions of their own (scripts/handoff_check.tcl).
-# The model must give the netlist's port slacks at nominal delays within the tolerance;
-# at derated delays the differences are written to OUT_DIR and printed, not judged.
+# At derated delays the model must give the netlist's input slacks within the tolerance, and
+# no output slack more than that above the netlist's; at nominal delays the differences are
+# written to OUT_DIR and printed, not judged.
 # With MODE..., only the netlist is read, with the SDC view of each mode at derated delays.
 # usage: scripts/handoff_check.sh CORNER TOLERANCE_NS HANDOFF_DIR OUT_DIR [MODE...]
 set -e
@@ -44,7 +45,7 @@ if [ $# -gt 0 ]; then
 fi
 
 for delays in nominal derated; do
-    if [ $delays = nominal ]; then
+    if [ $delays = derated ]; then
         export TOLERANCE_NS=$tolerance
     else
         unset TOLERANCE_NS

@@ -5,12 +5,13 @@
 #            and the SDC view of MODE (func unless given)
 #   model    the abstract LEF and the corner's Liberty model, instantiated once in a board
 #            netlist whose ports carry the die's pin names, with the same SDC view
-# DELAYS selects the delays: nominal leaves out the SDC's OCV derate, as the model writer
-# does; derated keeps it. Both views drop the SDC's board driver (set_driving_cell), which
-# the models were written without. Each session writes the setup and hold slack of every
-# port to SLACK_FILE. A model session compares its slacks with those of the netlist session
-# in COMPARE_FILE and writes the differences beside SLACK_FILE; given TOLERANCE_NS (at nominal
-# delays), it fails where a port's slack differs by more than that.
+# DELAYS selects the delays: nominal leaves out the SDC's OCV derate; derated keeps it, as the
+# board will. Both views drop the SDC's board driver (set_driving_cell), which the models were
+# written without. Each session writes the setup and hold slack of every port to SLACK_FILE.
+# A model session compares its slacks with those of the netlist session in COMPARE_FILE and
+# writes the differences beside SLACK_FILE. Given TOLERANCE_NS (at derated delays), it fails
+# where an input's slack differs by more than that, or where an output's slack is larger in
+# the model by more than that.
 
 set handoff_dir $::env(HANDOFF_DIR)
 set corner $::env(CORNER)
@@ -383,6 +384,10 @@ if {$view eq "model" && [info exists ::env(COMPARE_FILE)] && $::env(COMPARE_FILE
         }
     }
     set not_compared [lsort -unique [concat [lsearch -all -inline -not -exact $clocks trg_clk] rst_n]]
+    set directions {}
+    foreach port $ports {
+        dict set directions [lindex $port 0] [lindex $port 1]
+    }
     set problems {}
     set compared 0
     set table [open [file rootname $slack_file].difference w]
@@ -405,8 +410,15 @@ if {$view eq "model" && [info exists ::env(COMPARE_FILE)] && $::env(COMPARE_FILE
             set difference [expr {$found - $expected}]
             puts $table [format "%s %s %.4f %.4f %+.4f" $name $check $expected $found $difference]
             lappend differences($check) $difference
-            if {[info exists ::env(TOLERANCE_NS)] && abs($difference) > $::env(TOLERANCE_NS)} {
-                lappend problems [format "%s %s: netlist %.3f ns, model %.3f ns" $name $check $expected $found]
+            # An output's clock-to-output arcs are derated at the board without the common
+            # clock path's credit, so the model may read an output pessimistic, never optimistic
+            if {[info exists ::env(TOLERANCE_NS)]} {
+                if {![dict exists $directions $name]} {
+                    lappend problems "port $name is not in the netlist's header"
+                } elseif {$difference > $::env(TOLERANCE_NS)
+                        || ([dict get $directions $name] eq "input" && $difference < -$::env(TOLERANCE_NS))} {
+                    lappend problems [format "%s %s: netlist %.3f ns, model %.3f ns" $name $check $expected $found]
+                }
             }
             incr compared
         }
@@ -427,6 +439,6 @@ if {$view eq "model" && [info exists ::env(COMPARE_FILE)] && $::env(COMPARE_FILE
         fail "the model differs from the netlist at [llength $problems] checks: [join [lrange $problems 0 9] {; }]"
     }
     if {[info exists ::env(TOLERANCE_NS)]} {
-        puts "$session PASS, the model gives the netlist's slack within $::env(TOLERANCE_NS) ns at $compared port checks"
+        puts "$session PASS, the model gives the netlist's slack within $::env(TOLERANCE_NS) ns at $compared port checks, outputs no more than that optimistic"
     }
 }

@@ -8,6 +8,10 @@ The picture is the routed, repaired and filled design (`make routed_image`; the 
 
 **Status: signed off, release 1.1.** The full-size design is routed, repaired, filled with decap cells, streamed to GDS with seal ring and fill, and the whole sign-off run (`make signoff SIGNOFF_ARGS=--record` on commit 36a4467, 2026-12-25) gives `SIGNOFF PASS` with 29 checks passed, the die-area goal of the frozen outline among them, and 5 not applicable (frozen, rebuilt, levels and faults have nothing to judge, and record had just been written). The project's own scripts and their fault cases pass, and the hand-off views are written and read back, in the same command. Nothing stands in signoff/pending.
 
+## Since release 1.1
+
+The hand-off's timing models now carry the OCV of the inputs' checks. The model writer computes every arc at nominal delay, and a board's derate scales only delay arcs, so the inputs' setup and hold read up to 0.371 ns optimistic at slow. `make handoff` now adds to each input's setup and hold constraints, edge by edge, the slack that the 5% derate takes from that pin in the netlist with the SPEF. With the derate, the read-back gives the netlist's input slacks within 0.001 ns at every corner and fails an input beyond 0.05 ns either way, or an output more than 0.05 ns optimistic; `trg_data` stays up to 0.177 ns pessimistic at slow (runs/handoff_readback.rst). The netlist and the layout did not change.
+
 ## Release 1.1
 
 Release 1.1 is commit 36a4467, tagged `v1.1`. It was signed off by the recorded run `make signoff SIGNOFF_ARGS=--record` on that commit and rebuilt from a fresh clone of it with an empty build folder: the same command gave `SIGNOFF PASS` in 2 h 5 min with every checkpoint byte for byte equal, the own scripts, the hand-off views, their read-back and all fault cases passed, and `signoff run signoff/skarn_trg.toml --release` on that build gave `SIGNOFF PASS` with 30 checks passed, the lock, the die goal and the recorded figures among them (runs/release_1_1.rst).
@@ -98,5 +102,4 @@ An uninterrupted `make signoff SIGNOFF_ARGS=--record` in a fresh clone of the re
 - The ECO stages take up every signal wire and route the whole design again. The first tries failed in the resizer on the routed database (runs/flow_closure.rst); a later try that kept the wires and loaded the stored guides repaired as the stage does, but the detailed router stopped on pins without access point (DRT-1231), on nets it had kept and again on nets taken up for it, in each of nine attempts (runs/flow_eco_incremental.rst). Each round therefore changes the routes of nets that it did not touch; the second round absorbs that here.
 - Five mutants survive in sign-off's draws (commits 298f04c and 68d03ed): the BIST guard count running two cycles longer (rtl/mbist.sv), the test-mode reset bypass stuck off on recognizer 0 (rtl/rst_ctrl.sv), the command word loaded while the ring is idle (rtl/cfg_regs.sv), a log address changed while its memory is disabled (rtl/edge_log.sv), and recognizer 3's stage valid flag without reset (rtl/word_rec.sv). Each was traced through the RTL and changes nothing that the pins and registers can show under the specification: the BIST duration is not specified, the bypass differs only in the two cycles after a test-mode reset release, before any word can reach the recognizer, the command word is loaded again in the cycle the command is taken, the address is loaded again in every cycle that enables the memory, and the flag loads 0 from its idle input while the core clock runs in reset. No test can catch them, so they stay listed (runs/bench_first_pass.rst).
 - The testbench does not see two variants of the second review's fixes (runs/review_cases.rst). A FIFO read side that closes one core cycle late after a soft reset takes one more word in mid-traffic, within the bench's allowance, because the specification does not fix the core cycle in which a ring write takes effect. Priming by the reset term alone cannot be seen, since the first word after every reset carries the gap bit and primes by that path.
-- The Liberty models of the hand-off hold no OCV on the inputs' setup and hold arcs, since the model writer computes every arc at nominal delay. With the 5% derate they read the inputs up to 0.371 ns optimistic at slow against the netlist with the SPEF (`ring_frame` setup; `din` hold 0.205 ns), and `trg_data` up to 0.177 ns pessimistic; the integration notes give the figures for each corner (runs/handoff_readback.rst).
 - Timing-driven global placement stays off: tried again on the frozen netlist, it aborted in the timing engine's required-time search (runs/flow_timing_driven_place.rst).
