@@ -18,7 +18,7 @@ Hand-off views
    * - ``skarn_trg.gds``
      - all
      - layout with seal ring, decap and fill, for the mask data
-     - sign-off's ``drc`` (the kit's rules and density) and ``lvs`` read this file
+     - sign-off's ``drc`` (the kit's rules and density) and ``lvs`` read this file; a stricter copy of the kit's antenna deck read it once and marked nothing (runs/antenna_strict_deck.rst)
    * - ``skarn_trg.lef``
      - all
      - abstract for placing the die in a package or a larger assembly, signal pins on Metal5 over the bond pads
@@ -160,7 +160,7 @@ At the workload the worst static drop is 5.74 mV (0.479%) on ``VDD`` and 3.77 mV
 Sign-off and open items
 -----------------------
 
-The die is one flat level, so sign-off timing is flat timing. ``signoff`` is run on ``signoff/skarn_trg.toml``. The recorded run on commit 36a4467, release 1.1, gives ``SIGNOFF PASS``, and so does the release run on a clean rebuild of that commit (runs/release_1_1.rst): setup +0.099 ns in ``func`` and ``bist`` at ``slow_1p08V_125C``, +1.472 ns at typical and +2.195 ns at fast, and +3.161 ns in ``shift`` at slow; hold +0.186 ns at slow, +0.091 ns at typical and +0.047 ns at ``fast_1p32V_m40C``, the same in every mode. DRC shows no marker and LVS matches 114,587 instances. The figures at the fast corner take the SRAMs' -55 C view.
+The die is one flat level, so sign-off timing is flat timing. ``signoff`` is run on ``signoff/skarn_trg.toml``. The recorded run on commit 36a4467, release 1.1, gives ``SIGNOFF PASS``, and so do the release run on a clean rebuild of that commit (runs/release_1_1.rst) and the recorded run on commit c1123eb, which changed only the hand-off models, on the same layout: setup +0.099 ns in ``func`` and ``bist`` at ``slow_1p08V_125C``, +1.472 ns at typical and +2.195 ns at fast, and +1.880 ns in ``shift`` at slow, a recovery check from ``rst_n`` at the 25 MHz scan clocks (+3.161 ns on data setup checks); hold +0.186 ns at slow, +0.091 ns at typical and +0.047 ns at ``fast_1p32V_m40C``, the same in every mode. DRC shows no marker and LVS matches 114,587 instances. The figures at the fast corner take the SRAMs' -55 C view.
 
 Open items, each with its record in runs/:
 
@@ -168,4 +168,4 @@ Open items, each with its record in runs/:
 * Each ECO round routes every signal net again (runs/flow_eco_incremental.rst).
 * Five mutants survive sign-off's draws, each traced as unobservable at the pins (runs/bench_first_pass.rst), and the testbench does not see two variants of the second review's fixes (runs/review_cases.rst).
 * With the decap fill, sign-off's static analysis gives the Metal1 rails a higher current density (0.531 of the limit on ``VSS``, against 0.319 with plain fill) and ``VDD`` a higher drop, for the same cell currents. How its solver routes current through the decap cells' pin shapes was not traced (runs/flow_pad_links.rst).
-* The Liberty models read ``trg_data`` up to 0.177 ns pessimistic at slow with the derate, since the board gets no common-path credit inside the die (runs/handoff_readback.rst). The read-back does not place the LEF in any assembly, and no tool but sign-off's ``drc`` and ``lvs`` reads the GDS.
+* The Liberty models read ``trg_data`` up to 0.177 ns pessimistic at slow with the derate, since the board gets no common-path credit inside the die (runs/handoff_readback.rst). The read-back does not place the LEF in any assembly, and the GDS is read only by sign-off's ``drc`` and ``lvs`` and, once, by the stricter antenna deck.

@@ -110,4 +110,4 @@ The views of commit 90ba7c1 fail the read-back in the same way as the first case
 What was not read
 -----------------
 
-The GDS is read by sign-off's ``drc`` and ``lvs``, and no other tool. The LEF's obstructions were not compared with anything, and the abstract was not placed in an assembly. The models list the four supplies as plain inputs without arcs, where the abstract has them as supply pins; the check accepts that and says so.
+The GDS is read by sign-off's ``drc`` and ``lvs``, and once by a stricter copy of the kit's antenna deck (runs/antenna_strict_deck.rst). The LEF's obstructions were not compared with anything, and the abstract was not placed in an assembly. The models list the four supplies as plain inputs without arcs, where the abstract has them as supply pins; the check accepts that and says so.

@@ -50,7 +50,7 @@ Figure                          README                       Release run (36a446
 =============================== ============================ ============================
 Setup, slow corner              +0.099 ns                    +0.09903 ns
 Setup, typical and fast         +1.472, +2.195 ns            +1.4716, +2.1954 ns
-Setup in ``shift``, slow        +3.161 ns                    +3.161 ns
+Setup in ``shift``, slow        +3.161 ns                    +3.161 ns, data checks (below)
 Hold, slow, typical, fast       +0.186, +0.091, +0.047 ns    +0.18652, +0.091437, +0.047485 ns
 Die area                        4,480,842 um2                4,480,842.24 um2
 Utilization                     53.3%                        53.34%
@@ -62,3 +62,5 @@ Mutants, control mutants        93.3%, 85%                   93.3%, 85%
 Line and branch coverage        100%, 100%                   100%, 100%
 DRC, LVS                        0 markers, 114,587 instances 0, 114,587 instances, 36,779 nets, 53 ports
 =============================== ============================ ============================
+
+The ``shift`` figure of +3.161 ns is the worst data setup check (``u_core.u_mbist.bist_en_reg/D``). Sign-off's setup figure for ``shift`` at slow also counts recovery checks: in the later run of commit c1123eb, on the same layout, it reads +1.880 ns, at the reset pin of ``u_core.u_cfg.g_step_regs[7].count[12]_reg`` from ``rst_n``. The README now gives both.

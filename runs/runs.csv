@@ -58,3 +58,5 @@ signoff_6,2026-12-25,36a4467,3,signoff,0.099,0.000,0.047,0,0,636259,53.3,"make s
 release_1_1_rebuild,2026-12-25,36a4467,3,signoff,0.099,0.000,0.047,0,0,636259,53.3,"runs/release_1_1.rst: fresh clone, empty build, make signoff --record: SIGNOFF PASS, 29 checks, own scripts, hand-off and read-back with all cases, 7,486 s; checkpoints byte-equal to the working build"
 release_1_1_release_run,2026-12-25,36a4467,3,signoff --release,0.099,0.000,0.047,0,0,636259,53.3,"runs/release_1_1.rst: signoff run --release on the clean rebuild: SIGNOFF PASS, 30 checks with lock, goals and record; 861 s"
 handoff_ocv_margins,2026-12-25,36a4467,3,handoff,,,,,,,,"runs/handoff_readback.rst: models with OCV margins on the inputs' setup and hold (largest 0.371 ns slow, 0.222 typ, 0.139 fast); with the derate inputs match the netlist within 0.001 ns, trg_data 0.177 ns pessimistic at slow; release 1.1 models fail the new read-back on 68 input checks; 9 cases fail as expected"
+antenna_strict_deck,2026-12-25,36a4467,3,antenna deck on GDS,,,,,0,,,"runs/antenna_strict_deck.rst: stricter copy of the kit's antenna deck on the hand-off GDS: 0 markers in 15 min; 342 markers on a copy without its 160 antenna diodes"
+signoff_7,2026-12-25,c1123eb,3,signoff,0.099,0.000,0.047,0,0,636259,53.3,"make signoff --record in the working build (flow stages unchanged since c369ea9; hand-off models with OCV margins): SIGNOFF PASS, 29 checks; shift setup +1.880 (recovery from rst_n); IR VDD 0.479%, VSS 0.314%; worst rail 0.531; own scripts and cases, hand-off and read-back with 9 cases pass; 51 min"

@@ -4,9 +4,9 @@ SKARN-TRG is the 16-channel setup/hold and pattern trigger chip of a mixed-signa
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed, repaired and filled design (`make routed_image`; the layout of the sign-off runs of commits c369ea9 and 36a4467 is the same): the eight SRAMs along the north edge, the logic below them, and the free north-east keep-out.
+The picture is the routed, repaired and filled design (`make routed_image`; the layout of the sign-off runs of commits c369ea9, 36a4467 and c1123eb is the same): the eight SRAMs along the north edge, the logic below them, and the free north-east keep-out.
 
-**Status: signed off, release 1.1.** The full-size design is routed, repaired, filled with decap cells, streamed to GDS with seal ring and fill, and the whole sign-off run (`make signoff SIGNOFF_ARGS=--record` on commit 36a4467, 2026-12-25) gives `SIGNOFF PASS` with 29 checks passed, the die-area goal of the frozen outline among them, and 5 not applicable (frozen, rebuilt, levels and faults have nothing to judge, and record had just been written). The project's own scripts and their fault cases pass, and the hand-off views are written and read back, in the same command. Nothing stands in signoff/pending.
+**Status: signed off, release 1.1 and later.** The full-size design is routed, repaired, filled with decap cells, streamed to GDS with seal ring and fill, and the whole sign-off run (`make signoff SIGNOFF_ARGS=--record` on commit c1123eb, 2026-12-25, with the same layout as release 1.1) gives `SIGNOFF PASS` with 29 checks passed, the die-area goal of the frozen outline among them, and 5 not applicable (frozen, rebuilt, levels and faults have nothing to judge, and record had just been written). The project's own scripts and their fault cases pass, and the hand-off views are written and read back, in the same command. Nothing stands in signoff/pending.
 
 ## Since release 1.1
 
@@ -35,25 +35,25 @@ Open, with figure and reason (see Open items): the `core_clk` spread of 0.75 ns 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 137.5 MHz (7.2727 ns) at 1.08 V, 125 C, 5% OCV | +0.099 ns in `func` and `bist`, +3.161 ns in `shift`; typ +1.472, fast +2.195 | sign-off, commit 36a4467 |
-| Hold | not negative at every corner | worst +0.047 ns (fast), +0.091 (typ), +0.186 (slow), every mode | sign-off, commit 36a4467 |
+| Core clock, setup | 137.5 MHz (7.2727 ns) at 1.08 V, 125 C, 5% OCV | +0.099 ns in `func` and `bist`; typ +1.472, fast +2.195; `shift` at 25 MHz +1.880 (a recovery check from `rst_n`; +3.161 on data setup checks) | sign-off, commit c1123eb |
+| Hold | not negative at every corner | worst +0.047 ns (fast), +0.091 (typ), +0.186 (slow), every mode | sign-off, commit c1123eb |
 | Slew, capacitance, fanout | the Liberty limits, SRAM inputs included | 0 pins over in every mode and corner | sign-off `electrical` |
 | Clock pins | slew at most 150 ps at typ | worst 55.4 ps | sign-off `clocks` |
 | Placed setup | within about 5% of the period (-0.36 ns) | -0.119 ns, TNS -0.533 ns, `func` and `bist` | `make reports`, commit 3cd3a96 |
 | Cells | about 31,000 planned (`SH_UNITS` = 3) | 27,685 logic cells, 35,664 with buffers, pads and SRAMs (synthesis); 36,590 placed at the end | sign-off `size`, `placement` |
-| Trigger latency | at most 12 core cycles | 8 in every trigger | sign-off `bench`, commit 36a4467 |
-| Throughput | at most 1.0 core cycle per word | 1.0 | sign-off `bench`, commit 36a4467 |
-| Utilization | 53% of the core at the final layout | 53.3% (636,259 um2 of cells, 395,908 um2 of SRAM, core 1,391.04 um square; fill and decap left out) | sign-off `placement`, commit 36a4467 |
-| Die | at most 4,481,000 um2, the outline frozen at the RTL freeze | 2,116.80 um square, 4,480,842 um2 | sign-off `goals`, commit 36a4467 |
-| Static IR drop | 1.6% per rail at the workload's power | VDD 0.479%, VSS 0.314% at 63.6 mW | sign-off `ir`, `power`, commit 36a4467 |
+| Trigger latency | at most 12 core cycles | 8 in every trigger | sign-off `bench`, commit c1123eb |
+| Throughput | at most 1.0 core cycle per word | 1.0 | sign-off `bench`, commit c1123eb |
+| Utilization | 53% of the core at the final layout | 53.3% (636,259 um2 of cells, 395,908 um2 of SRAM, core 1,391.04 um square; fill and decap left out) | sign-off `placement`, commit c1123eb |
+| Die | at most 4,481,000 um2, the outline frozen at the RTL freeze | 2,116.80 um square, 4,480,842 um2 | sign-off `goals`, commit c1123eb |
+| Static IR drop | 1.6% per rail at the workload's power | VDD 0.479%, VSS 0.314% at 63.6 mW | sign-off `ir`, `power`, commit c1123eb |
 | Current density | under 70% of the DC limit at 1.25 times the workload | worst 0.531 of the limit (VSS Metal1 rail), 0 of 746,608 judged segments and vias over 0.70 (381,440 VDD, 365,168 VSS); every core pad 4.3 mA or more | `make power_maps` on that run |
 | Decoupling | none in the specification; estimated against 0.32 nC a cycle | about 2.8 nF on the die, 2.0 nF of it in 59,899 decap cells of the fill | doc/plan.rst (Power grid), runs/flow_decap.rst |
-| DRC, LVS | no marker, no fault | 0 markers (863 rules with density), LVS clean on 114,587 instances | sign-off `drc`, `lvs`, commit 36a4467 |
+| DRC, LVS | no marker, no fault | 0 markers (863 rules with density), LVS clean on 114,587 instances | sign-off `drc`, `lvs`, commit c1123eb |
 | Density | the kit's density rules | pass, Activ 42.0%, GatPoly 19.0%, Metal1 44.2%, Metal2 37.3% | sign-off `drc` (its density deck), commit c369ea9 |
 | Routing | no violation, signals on Metal1 to Metal5 | 0 violations, 0 antenna nets | sign-off `routing`, `antenna`, `make check_layout` |
-| Gate-level scan, reset, BIST | every chain, no unknown control output, BIST pass and fail | pass: 9 chains, reset clean, BIST_RESULT 0 and 0x20 with a stuck bit in log 5 | `make gls`, netlist of commit 36a4467 |
+| Gate-level scan, reset, BIST | every chain, no unknown control output, BIST pass and fail | pass: 9 chains, reset clean, BIST_RESULT 0 and 0x20 with a stuck bit in log 5 | `make gls`, netlist of commit c1123eb |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 85% (28 of 30, 17 of 20 caught; survivors listed by sign-off) | sign-off `mutants`, commit 36a4467 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 85% (28 of 30, 17 of 20 caught; survivors listed by sign-off) | sign-off `mutants`, commit c1123eb |
 
 Figures of runs are in runs/runs.csv, with a record for each run that decided something. The sign-off figures are in runs/signoff.csv. The flow's own routed reports (`make eco_reports`) extract the wires as sign-off does and give the same slacks.
 
