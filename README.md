@@ -6,11 +6,11 @@ SKARN-TRG is the 16-channel setup/hold and pattern trigger chip of a mixed-signa
 
 The picture is the routed, repaired and filled design (`make routed_image`; the layout of the sign-off runs of commits c369ea9, 36a4467 and c1123eb is the same): the eight SRAMs along the north edge, the logic below them, and the free north-east keep-out.
 
-**Status: signed off, release 1.1 and later.** The full-size design is routed, repaired, filled with decap cells, streamed to GDS with seal ring and fill, and the whole sign-off run (`make signoff SIGNOFF_ARGS=--record` on commit c1123eb, 2026-12-25, with the same layout as release 1.1) gives `SIGNOFF PASS` with 29 checks passed, the die-area goal of the frozen outline among them, and 5 not applicable (frozen, rebuilt, levels and faults have nothing to judge, and record had just been written). The project's own scripts and their fault cases pass, and the hand-off views are written and read back, in the same command. Nothing stands in signoff/pending.
+**Status: signed off; the latest release is 1.1.** The full-size design is routed, repaired, filled with decap cells, streamed to GDS with seal ring and fill, and the whole sign-off run (`make signoff SIGNOFF_ARGS=--record` on commit c1123eb, 2026-12-25, with the same layout as release 1.1) gives `SIGNOFF PASS` with 29 checks passed, the die-area goal of the frozen outline among them, and 5 not applicable (frozen, rebuilt, levels and faults have nothing to judge, and record had just been written). The project's own scripts and their fault cases pass, and the hand-off views are written and read back, in the same command. Nothing stands in signoff/pending.
 
 ## Since release 1.1
 
-The hand-off's timing models now carry the OCV of the inputs' checks. The model writer computes every arc at nominal delay, and a board's derate scales only delay arcs, so the inputs' setup and hold read up to 0.371 ns optimistic at slow. `make handoff` now adds to each input's setup and hold constraints, edge by edge, the slack that the 5% derate takes from that pin in the netlist with the SPEF. With the derate, the read-back gives the netlist's input slacks within 0.001 ns at every corner and fails an input beyond 0.05 ns either way, or an output more than 0.05 ns optimistic; `trg_data` stays up to 0.177 ns pessimistic at slow (runs/handoff_readback.rst). The netlist and the layout did not change.
+The hand-off's timing models now carry the OCV of the inputs' checks. The model writer computes every arc at nominal delay, and a board's derate scales only delay arcs, so the inputs' setup and hold read up to 0.371 ns optimistic at slow. `make handoff` now adds to each input's setup and hold constraints, edge by edge, the slack that the 5% derate takes from that pin in the netlist with the SPEF. With the derate, the read-back gives the netlist's input slacks within 0.001 ns at every corner and fails an input beyond 0.05 ns either way, or an output more than 0.05 ns optimistic; `trg_data` stays up to 0.177 ns pessimistic at slow (runs/handoff_readback.rst). The netlist and the layout did not change. A stricter copy of the kit's antenna deck, which credits only a diode on a gate's own net, finds no marker in the hand-off GDS and 342 once its antenna diodes are deleted (runs/antenna_strict_deck.rst).
 
 ## Release 1.1
 
