@@ -53,7 +53,7 @@ OCV margins in the models
 
 Run: ``make handoff`` with the margins below, on the same database (commit 36a4467, release 1.1, whose flow checkpoints equal those of c369ea9), 2026-12-25, 3 min 25 s with the read-back; the hand-off cases then on those views, 33 s at four jobs.
 
-The model writer's arcs cannot hold the derate, and the board's derate reaches only delay arcs, so the derated table above left every input optimistic. flow/handoff.tcl now reads each input's setup and hold slack on both edges in the session that writes the model, once with the SDC's derate and once after ``unset_timing_derate``, and adds the difference to the matching ``rise_constraint`` or ``fall_constraint`` of the written model. Clock inputs are left out. The model writer's output is otherwise unchanged. Largest margins added:
+The model writer's arcs cannot hold the derate, and the board's derate reaches only delay arcs, so the derated table above left every input optimistic. flow/handoff.tcl now reads each input's setup and hold slack on both edges in the session that writes the model, once with the SDC's derate and once after ``unset_timing_derate``, and adds the difference to the matching ``rise_constraint`` or ``fall_constraint`` of the written model. Clock inputs are left out. At slow the new model differs from one written by the release 1.1 script in exactly the 139 constraint values that the margins change (32 ``din`` bits with four each, two pins of the ring with four each, and three on ``rst_n``). Largest margins added:
 
 ====== =================== =================== ====================== ===============
 Corner ``din`` setup, hold ``ring_din`` setup  ``ring_frame`` setup   ``rst_n`` setup
