@@ -65,7 +65,8 @@
       "+test=resets",
       "+test=overflow",
       "+test=ring",
-      "+test=log_bist"
+      "+test=log_bist",
+      "+test=force"
     ]
   },
   "spec": "doc/interface.rst",

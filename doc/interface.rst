@@ -65,7 +65,7 @@ There are ``SH_UNITS`` units (3 in this design). Unit u takes channel ``SH_CONTR
 Only edges at or after the arm count: arming clears every edge record. An edge more than 4,095 samples old is forgotten.
 
 * Setup violation at sample c: the unit's clock has an edge at c, and some data channel's last edge at a sample d <= c satisfies c - d < S. The violation is reported at sample c. With S = 0 there are no setup violations. A data edge at the clock's own sample (d = c) is a setup violation whenever S >= 1.
-* Hold violation at sample d: some data channel has an edge at d, the unit's clock has its last edge at a sample c < d, that data channel has no edge at any sample e with c < e < d, and d - c < H. The violation is reported at sample d. With H <= 1 there are no hold violations, since d - c >= 1.
+* Hold violation at sample d: some data channel has an edge at d, the unit's clock has its last edge before d at a sample c, that data channel has no edge at any sample e with c < e < d, and d - c < H. The violation is reported at sample d. With H <= 1 there are no hold violations, since d - c >= 1.
 
 The unit gives two event bits per word, setup flags for sample 0 and sample 1, and two more for hold. Both samples of one word can flag. A unit's clock channel has at most one active edge per word, because one polarity is taken.
 
@@ -110,7 +110,7 @@ others   never (unit numbers beyond ``SH_UNITS`` included)
 
 Each word gives each source two bits, one for each sample. The step's counter adds 0, 1 or 2 and completes when it reaches the count. The sequencer moves at most one step per word: events in the word that completed a step count only toward that step, and the next step counts from the following word. The count completes at sample 0 when the counter had reached count - 1 before the word and sample 0 holds the event, otherwise at sample 1.
 
-When the last step completes, the sequencer triggers. The trigger time is the sample time at which that count completed, and the trigger source is the last step's source code. The trigger is reported on the trigger bus and in ``TRIG_TIME`` and ``TRIG_SOURCE``. A force command also makes the sequencer trigger (see Force).
+When the last step completes, the sequencer triggers. A step at or beyond ``SEQ_CONTROL.last_step`` counts as the last, which matters when you lower ``last_step`` below the current step. The trigger time is the sample time at which that count completed, and the trigger source is the last step's source code. The trigger is reported on the trigger bus and in ``TRIG_TIME`` and ``TRIG_SOURCE``. A force command also makes the sequencer trigger (see Force).
 
 Acquisition
 -----------
@@ -130,7 +130,7 @@ In armed, a trigger enters post. Post counts the words taken after the trigger w
 
 An arm word that also carries the gap bit arms: the arm wins. A gap word that finds acquisition frozen or stopped changes nothing but the priming.
 
-A stop command enters stopped from any state at once, and cancels a pending arm. Words still in the pipeline are then not logged. A word with the gap bit, taken in armed or post, enters stopped and sets ``STATUS.gap``. An arm command while BIST runs is refused (see BIST).
+A stop command enters stopped from any state at once, and cancels a pending arm. Words still in the pipeline are then not logged, so a stop that meets the trigger word can keep its trigger (frame, ``TRIG_TIME``, ``TRIG_SOURCE``) and still leave that word out of the log. A word with the gap bit, taken in armed or post, is not logged, counts toward no step, enters stopped and sets ``STATUS.gap``. An arm command while BIST runs is refused (see BIST).
 
 Force
 ~~~~~
@@ -176,14 +176,14 @@ Log reads (address window ``LOG``) answer status ``ok`` only while acquisition i
 BIST
 ----
 
-A ``bist_start`` command runs March C- with a solid and a checkerboard background on all eight memories at once. It is taken only in stopped or frozen with no arm pending; otherwise it is refused: the reply status is ``refused`` and ``STATUS.bist_refused`` is set. While BIST runs, an arm command is refused in the same way and sets ``STATUS.arm_refused``. BIST ends with every log empty (pointers and wrap flags clear), ``STATUS.bist_done`` set, and ``BIST_RESULT`` holding the failing memories. A start while BIST runs is ignored with status ``ok``. A core reset during BIST ends it and leaves the results clear.
+A ``bist_start`` command runs March C- with a solid and a checkerboard background on all eight memories at once. It is taken only in stopped or frozen with no arm pending; otherwise it is refused: the reply status is ``refused`` and ``STATUS.bist_refused`` is set. While BIST runs, an arm command is refused in the same way and sets ``STATUS.arm_refused``. ``LOG_POINTER`` reads 0 from the BIST start on, and BIST ends with every log empty, ``STATUS.bist_done`` set, and ``BIST_RESULT`` holding the failing memories. A start while BIST runs is ignored with status ``ok``. A reset of the ``core_clk`` domain during BIST ends it and leaves the results clear, but ``acq_reset`` and ``input_reset`` do not affect BIST.
 
 Input port
 ----------
 
-The input port samples ``din`` on the rising edge of ``din_clk`` and writes each word into an 8-word FIFO that crosses into the ``core_clk`` domain. The write side sees reads through a synchronizer, so it counts a word as waiting until two ``din_clk`` edges after its read; at least 6 words can wait without a drop. A word that finds the FIFO full, or the FIFO closed (see Resets), is dropped. Every drop increments ``DROP_COUNT`` (16 bits, wrapping), which only ``rst_n`` clears. The first word written after any drop carries the gap bit. A word with the gap bit primes the pipeline, and stops an armed acquisition (see Acquisition).
+The input port samples ``din`` on the rising edge of ``din_clk`` and writes each word into an 8-word FIFO that crosses into the ``core_clk`` domain. The write side sees reads through a synchronizer, so it counts a word as waiting until the third ``din_clk`` edge after its read. A word that finds 8 words waiting, or the FIFO closed (see Resets), is dropped. Every drop increments ``DROP_COUNT`` (16 bits, wrapping), which only ``rst_n`` clears. The first word written after any drop carries the gap bit. A word with the gap bit primes the pipeline, and stops an armed acquisition (see Acquisition).
 
-The FIFO crossing is fixed. A word sampled on ``din_clk`` rising edge k is written into the FIFO at edge k + 1. When the FIFO holds no earlier word, the word reaches the FIFO output register (cycle c0) at the third ``core_clk`` rising edge strictly after ``din_clk`` edge k + 1. An edge of the other clock at the same instant counts as before.
+The FIFO crossing is fixed. A word sampled on ``din_clk`` rising edge k is written into the FIFO at edge k + 1. When the FIFO holds no earlier word, the word reaches the FIFO output register (cycle c0) at the third ``core_clk`` rising edge strictly after ``din_clk`` edge k + 1, otherwise one core cycle after the word before it, or at its own third edge if that is later. An edge of the other clock at the same instant counts as before.
 
 Trigger bus
 -----------
@@ -202,6 +202,8 @@ Beat   ``trg_data[6]`` ``trg_data[5:0]``
 ====== =============== ====================================================
 
 The first beat is loaded exactly 8 core cycles after c0 of the word that holds the trigger sample. When that edge does not fall 1.5 cycles before a ``trg_clk`` rising edge, ``trg_clk`` holds its level for one more core cycle, so one ``trg_clk`` period lasts three core cycles. No ``trg_clk`` period is ever shorter than two core cycles, and no high or low phase shorter than one.
+
+A frame occupies the bus for 12 core cycles, from the edge that loads its first beat until its last beat has been sampled. A trigger whose first beat would load less than 12 core cycles after the first beat of the frame on the bus sends no frame, and that frame is sent whole. The acquisition still takes such a trigger, and ``TRIG_TIME`` and ``TRIG_SOURCE`` report it as usual. Every frame that is sent keeps the fixed latency.
 
 Figures
 ~~~~~~~
@@ -284,7 +286,7 @@ Address   Name                  Type Fields
 
 Unit numbers u run from 0 to ``SH_UNITS`` - 1, recognizers r from 0 to 7, steps s from 0 to 7 and logs k from 0 to 7; any other address answers ``bad address``. All RW registers reset to 0, so after reset no unit is enabled and every recognizer term is don't care.
 
-Write the configuration while acquisition is stopped or frozen. A step's source and count are taken when the sequencer enters the step, and ``SEQ_CONTROL`` and ``POST_COUNT`` are read on every word, so a write in armed or post takes effect at a word that the host cannot choose.
+Write the configuration while acquisition is stopped or frozen. In every state a configuration write takes effect at a word that the host cannot choose, and ``SH_FIRST_TIME`` can show it, because the units report violations in every state. A step's source and count are taken when the sequencer enters the step, and ``SEQ_CONTROL`` is read on every word. ``POST_COUNT`` is taken at the trigger word, so a write in post applies from the next trigger.
 
 ``COMMAND`` bits act once, in the order clear_status, then the first of stop, arm, bist_start and force that is set. The others of those four are ignored. Release 1.1 has no force and ignores bit 4.
 
@@ -294,7 +296,7 @@ Write the configuration while acquisition is stopped or frozen. A step's source 
 Bits   Name                Meaning
 ====== =================== ===================================================================
 1:0    state               acquisition state code
-2      gap                 acquisition stopped on a gap word; cleared by arm
+2      gap                 acquisition stopped on a gap word; cleared when the arm word arms
 3      overflow            a word was dropped since ``rst_n`` or clear_status
 4      bist_running
 5      bist_done           BIST finished since its last start; cleared by clear_status
@@ -316,20 +318,20 @@ Reset               Effect
 ``core_clk`` domain registers to 0, acquisition stopped, BIST ended, time base 0, FIFO closed on the read side
 ``din_clk`` domain  input register and FIFO write side, FIFO closed on the write side; ``DROP_COUNT`` only by ``rst_n``
 ``ring_clk`` domain shift register, bit counter and command state; a frame that began before the reset ended is not executed
-``acq_reset``       while set: acquisition stopped, time base held at 0, sequencer, log pointers, ``TRIG_TIME``, ``TRIG_SOURCE``, ``STATUS.gap`` and first violations clear, FIFO closed; configuration kept
+``acq_reset``       while set: acquisition stopped, time base held at 0, sequencer, edge records, log pointers, ``TRIG_TIME``, ``TRIG_SOURCE``, ``STATUS.gap`` and first violations clear, FIFO closed; configuration kept
 ``input_reset``     while set: FIFO write side in reset and FIFO closed, words dropped and counted; configuration kept
 =================== ================================================================================
 
 No port accepts a transfer while the logic behind it is in reset.
 
-An arm written while ``acq_reset`` is set answers ``ok`` and is dropped. Words that meet the closed FIFO while it reopens after any reset count as drops, so ``DROP_COUNT`` and ``STATUS.overflow`` are usually non-zero after ``rst_n`` while ``din_clk`` runs, and the first word written carries the gap bit.
+Setting ``acq_reset`` cancels a pending arm, and an arm written while it is set answers ``ok`` and is dropped. Words that meet the closed FIFO while it reopens after any reset count as drops, so ``DROP_COUNT`` and ``STATUS.overflow`` are usually non-zero after ``rst_n`` while ``din_clk`` runs, and the first word written carries the gap bit.
 
 * The FIFO is open only while both sides are out of reset and neither soft reset is set. When either side resets, or either soft reset is set, the read side closes at once, both pointers return to 0, and the FIFO reopens only after the write side has reported reset and then ready again through its synchronizer. Words written before the closure are never read.
 * While the core domain is in reset, the ring answers every command ``not ready`` and sends nothing to the core. A command toggle left over from before a core reset is never executed.
 * A frame that began before the ring domain left reset answers ``frame error``. The ring domain must see ``ring_frame`` low at one rising edge of ``ring_clk`` after it leaves reset, so the first frame may begin after the third rising edge of ``ring_clk`` that follows the rise of ``rst_n``, and its first bit is taken at the fourth.
 * Words that are in the FIFO when it closes, or reach it before the write side sees the closure, are discarded without being counted as drops: at most 6 words.
 
-Minimum lengths: ``acq_reset`` and ``input_reset`` take effect when their write is executed; each should stay set until a later frame clears it. The FIFO reopens at most 8 ``din_clk`` and 8 ``core_clk`` cycles after the last of the resets ends, while both clocks run.
+Minimum lengths: ``acq_reset`` and ``input_reset`` take effect when their write is executed; each should stay set until a later frame clears it. The FIFO reopens within 8 ``din_clk`` cycles plus 8 ``core_clk`` cycles after the last of the resets ends, while both clocks run.
 
 Scan test
 ---------

@@ -9,6 +9,10 @@ package skarn_model_pkg;
   localparam int LOGS = 8;
   localparam int LOG_DEPTH = 256;
 
+  // Trigger bus
+  localparam int TRIGGER_LATENCY = 8;
+  localparam int FRAME_CYCLES = 12;
+
   // Register addresses
   localparam bit [14:0] ADDRESS_ID = 15'h0000;
   localparam bit [14:0] ADDRESS_CONTROL = 15'h0001;
@@ -31,13 +35,14 @@ package skarn_model_pkg;
   localparam bit [14:0] ADDRESS_LOG_POINTER = 15'h0080;
   localparam bit [14:0] ADDRESS_LOG = 15'h4000;
 
-  localparam bit [31:0] CHIP_ID = 32'h534B0001;
+  localparam bit [31:0] CHIP_ID = 32'h534B0002;
 
   // COMMAND bits
   localparam bit [31:0] COMMAND_ARM = 32'h1;
   localparam bit [31:0] COMMAND_STOP = 32'h2;
   localparam bit [31:0] COMMAND_BIST_START = 32'h4;
   localparam bit [31:0] COMMAND_CLEAR_STATUS = 32'h8;
+  localparam bit [31:0] COMMAND_FORCE = 32'h10;
 
   // Reply status codes
   localparam bit [2:0] REPLY_OK = 3'd0;
@@ -60,6 +65,9 @@ package skarn_model_pkg;
   localparam bit [2:0] TERM_RISING = 3'd3;
   localparam bit [2:0] TERM_FALLING = 3'd4;
   localparam bit [2:0] TERM_EITHER = 3'd5;
+
+  // Trigger source of a forced trigger
+  localparam bit [4:0] SOURCE_FORCED = 5'd15;
 
   // STATUS bits
   localparam int STATUS_GAP = 2;
@@ -156,6 +164,7 @@ package skarn_model_pkg;
     // Status
     int state;
     bit arm_pending;
+    bit force_waiting;
     bit gap;
     bit overflow;
     bit bist_running;
@@ -206,6 +215,9 @@ package skarn_model_pkg;
     int step;
     int counter;
     int post_left;
+
+    // Trigger bus: core cycle that loaded the first beat of the last frame sent
+    longint frame_load;
 
     // Results of the last word
     bit [CHANNELS-1:0] word_level[2];
@@ -268,6 +280,7 @@ package skarn_model_pkg;
       trig_source = 0;
       trig_valid = 0;
       trigger_known = 1;
+      frame_load = -2 * FRAME_CYCLES;
       for (int u = 0; u < SH_UNITS; u++) begin
         first_valid[u] = 0;
         first_time[u] = 0;
@@ -283,6 +296,7 @@ package skarn_model_pkg;
     function void acquisition_reset();
       state = STOPPED;
       arm_pending = 0;
+      force_waiting = 0;
       time_base = 0;
       time_known = 1;
       need_prime = 1;
@@ -329,6 +343,7 @@ package skarn_model_pkg;
           state = STOPPED;
           gap = 1;
           gap_known = 1;
+          force_waiting = 0;
         end
       end
       drop_count = count;
@@ -350,6 +365,7 @@ package skarn_model_pkg;
         state = STOPPED;
         gap = 1;
         gap_known = 1;
+        force_waiting = 0;
       end
       prime = need_prime || gap_bit;
       need_prime = 0;
@@ -367,7 +383,13 @@ package skarn_model_pkg;
         recognizers_sample(s);
       end
       triggered = 0;
-      if (state == ARMED) triggered = sequencer_word();
+
+      // A waiting force is spent on the first word taken in armed, and gives way to the step's own trigger
+      if (state == ARMED) begin
+        triggered = sequencer_word();
+        if (force_waiting && !triggered) triggered = force_word();
+        force_waiting = 0;
+      end
       logging = (state == ARMED || state == POST);
       if (logging) write_logs();
       if (state == POST) begin
@@ -385,6 +407,7 @@ package skarn_model_pkg;
 
     function void do_arm();
       arm_pending = 0;
+      force_waiting = 0;
       state = ARMED;
       gap = 0;
       gap_known = 1;
@@ -531,7 +554,7 @@ package skarn_model_pkg;
       else if (counter + event0 + event1 >= target) done_at = 1;
       else counter += event0 + event1;
       if (done_at < 0) return 0;
-      if (step == last_step) begin
+      if (step >= last_step) begin
         trigger_t fired;
         fired.sample = 2 * longint'(time_base) + done_at;
         fired.source = seq_source[step];
@@ -546,6 +569,28 @@ package skarn_model_pkg;
       step++;
       counter = 0;
       return 0;
+    endfunction
+
+    // Forced trigger at the word's sample 0
+    function bit force_word();
+      trigger_t fired;
+      fired.sample = 2 * longint'(time_base);
+      fired.source = SOURCE_FORCED;
+      fired.word = time_base;
+      trig_time = fired.sample[28:0];
+      trig_source = SOURCE_FORCED;
+      trig_valid = 1;
+      state = POST;
+      triggers.push_back(fired);
+      return 1;
+    endfunction
+
+    // Send a trigger's frame only when the frame on the bus has had its 12 cycles
+    function bit frame_sent(longint c0);
+      longint load = c0 + TRIGGER_LATENCY;
+      if (load - frame_load < FRAME_CYCLES) return 0;
+      frame_load = load;
+      return 1;
     endfunction
 
     function void write_logs();
@@ -662,7 +707,7 @@ package skarn_model_pkg;
       case (address)
         ADDRESS_ID: if (write) reply.status = REPLY_BAD_ADDRESS; else reply.data = CHIP_ID;
         ADDRESS_CONTROL: if (write) write_control(data[1:0]); else reply.data = control;
-        ADDRESS_COMMAND: if (write) reply.status = command(data[3:0]);
+        ADDRESS_COMMAND: if (write) reply.status = command(data[4:0]);
         ADDRESS_STATUS: if (write) reply.status = REPLY_BAD_ADDRESS;
           else begin
             reply.data = status_word();
@@ -733,7 +778,7 @@ package skarn_model_pkg;
       control = value;
     endfunction
 
-    function bit [2:0] command(bit [3:0] bits);
+    function bit [2:0] command(bit [4:0] bits);
       if (bits[3]) begin
         overflow = 0;
         drop_count_cleared = drop_count;
@@ -744,12 +789,14 @@ package skarn_model_pkg;
       if (bits[1]) begin
         state = STOPPED;
         arm_pending = 0;
+        force_waiting = 0;
       end else if (bits[0]) begin
         if (bist_running) begin
           arm_refused = 1;
           return REPLY_REFUSED;
         end
         arm_pending = 1;
+        force_waiting = 0;
       end else if (bits[2]) begin
         if (bist_running) return REPLY_OK;
         if (arm_pending || !(state == STOPPED || state == FROZEN)) begin
@@ -759,6 +806,13 @@ package skarn_model_pkg;
         bist_running = 1;
         bist_done = 0;
         bist_fail = 0;
+        foreach (log_pointer[k]) begin
+          log_pointer[k] = 0;
+          log_wrap[k] = 0;
+        end
+      end else if (bits[4]) begin
+        if (state != ARMED || arm_pending || bist_running) return REPLY_REFUSED;
+        force_waiting = 1;
       end
       return REPLY_OK;
     endfunction

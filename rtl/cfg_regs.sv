@@ -25,6 +25,7 @@ module cfg_regs
   output logic [2:0]                  last_step,
   output logic                        arm_command,
   output logic                        stop_command,
+  output logic                        force_command,
   output logic                        bist_start,
   input  wire  [1:0]                  state,
   input  wire                         gap_stopped,
@@ -47,7 +48,7 @@ module cfg_regs
   input  wire  [31:0]                 log_read_data
 );
 
-  localparam logic [31:0] CHIP_ID = 32'h534B_0001;
+  localparam logic [31:0] CHIP_ID = 32'h534B_0002;
 
   localparam logic [2:0] STATUS_OK = 3'd0;
   localparam logic [2:0] STATUS_BUSY = 3'd1;
@@ -153,6 +154,7 @@ module cfg_regs
   logic        command_stop;
   logic        command_arm;
   logic        command_bist;
+  logic        command_force;
   logic        clear_status;
   logic        set_arm_refused;
   logic        set_bist_refused;
@@ -309,6 +311,7 @@ module cfg_regs
   assign command_stop = command_data[1];
   assign command_arm = command_data[0] & ~command_data[1];
   assign command_bist = command_data[2] & ~command_data[1] & ~command_data[0];
+  assign command_force = command_data[4] & ~command_data[2] & ~command_data[1] & ~command_data[0];
   assign log_readable = ((state == STATE_STOPPED) || (state == STATE_FROZEN)) & ~bist_running;
 
   // Step through capture, decode and execute
@@ -350,6 +353,7 @@ module cfg_regs
       strobe_step <= '0;
       arm_command <= 1'b0;
       stop_command <= 1'b0;
+      force_command <= 1'b0;
       bist_start <= 1'b0;
       clear_status <= 1'b0;
       set_arm_refused <= 1'b0;
@@ -371,6 +375,7 @@ module cfg_regs
       strobe_step <= '0;
       arm_command <= 1'b0;
       stop_command <= 1'b0;
+      force_command <= 1'b0;
       bist_start <= 1'b0;
       clear_status <= 1'b0;
       set_arm_refused <= 1'b0;
@@ -472,6 +477,13 @@ module cfg_regs
                     reply_word <= {STATUS_REFUSED, 32'd0};
                   end else begin
                     arm_command <= 1'b1;
+                  end
+                end
+                if (command_force) begin
+                  if ((state == STATE_ARMED) && !arm_pending) begin
+                    force_command <= 1'b1;
+                  end else begin
+                    reply_word <= {STATUS_REFUSED, 32'd0};
                   end
                 end
                 if (command_bist && !bist_running) begin

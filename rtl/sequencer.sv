@@ -17,6 +17,8 @@ module sequencer #(
   input  wire [2:0]                      last_step,
   input  wire [15:0]                     post_count,
   input  wire                            stop,
+  input  wire                            arm,
+  input  wire                            force_command,
   output logic [1:0]                     state,
   output logic                           gap_stopped,
   output logic                           trigger,
@@ -58,6 +60,7 @@ module sequencer #(
   logic [15:0]             post_remaining;
   logic                    log_pending;
   logic                    clear_pending;
+  logic                    force_waiting;
 
   // c6 step decode
   logic                    current_valid;
@@ -79,6 +82,9 @@ module sequencer #(
   logic [15:0]             counted;
   logic                    gap_stop;
   logic                    running;
+  logic                    taken;
+  logic                    forced;
+  logic                    fire;
 
   assign current_valid = word_valid[DELAY-1];
   assign current_arm = word_arm[DELAY-1];
@@ -159,6 +165,23 @@ module sequencer #(
   assign running = (state == STATE_ARMED) | (state == STATE_POST);
   assign gap_stop = current_valid & current_gap & ~current_arm & running;
 
+  // Fire on the step, or on a force that meets a word in armed
+  assign taken = current_valid & (current_state == STATE_ARMED);
+  assign forced = force_command | force_waiting;
+  assign fire = (complete & last) | forced;
+
+  // Hold a force until a word in armed meets it.
+  // It is dropped when armed ends first, and by an arm command, which would otherwise let it act on a word from before the arm.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      force_waiting <= 1'b0;
+    end else if (clear) begin
+      force_waiting <= 1'b0;
+    end else begin
+      force_waiting <= forced & ~taken & ~stop & ~arm & (state == STATE_ARMED);
+    end
+  end
+
   // Load step 0 as the arm word moves up to c6, so its own step needs no arm select.
   // The word stepped in that cycle came before the arm, so its step state is dropped.
   assign arm_next = word_arm[DELAY-2];
@@ -230,10 +253,10 @@ module sequencer #(
       end else if (current_valid & (current_state == STATE_ARMED)) begin
         log_pending <= 1'b1;
         state <= STATE_ARMED;
-        if (complete & last) begin
+        if (fire) begin
           trigger <= 1'b1;
-          trigger_time <= {current_time, complete_sample};
-          trigger_source <= {1'b0, step_source};
+          trigger_time <= {current_time, complete_sample & (complete & last)};
+          trigger_source <= (complete & last) ? {1'b0, step_source} : 5'd15;
           trigger_valid <= 1'b1;
           post_remaining <= post_count;
           state <= (post_count == '0) ? STATE_FROZEN : STATE_POST;

@@ -60,6 +60,7 @@ module trg_core
   logic [2:0]                last_step;
   logic                      arm_command;
   logic                      stop_command;
+  logic                      force_command;
   logic                      bist_start;
   logic                      ring_dout_functional;
 
@@ -210,6 +211,7 @@ module trg_core
     .last_step        (last_step),
     .arm_command      (arm_command),
     .stop_command     (stop_command),
+    .force_command    (force_command),
     .bist_start       (bist_start),
     .state            (state),
     .gap_stopped      (gap_stopped),
@@ -313,6 +315,8 @@ module trg_core
     .last_step      (last_step),
     .post_count     (post_count),
     .stop           (sequencer_stop),
+    .arm            (arm_command),
+    .force_command  (force_command),
     .state          (state),
     .gap_stopped    (gap_stopped),
     .trigger        (trigger),

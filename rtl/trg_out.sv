@@ -16,6 +16,8 @@ module trg_out (
   logic        stretch;
   logic [2:0]  beats_left;
   logic [29:0] time_left;
+  logic        last_beat_waiting;
+  logic        frame_start;
 
   // Divide clk by 2 on its falling edge; this flop stays out of the scan chains
   always_ff @(negedge clk or negedge rst_n) begin
@@ -28,13 +30,25 @@ module trg_out (
 
   assign trg_clk_out = trg_clk_q;
 
+  // Start a frame only on an idle bus. The last beat waits one cycle for
+  // its trg_clk rising edge, so a frame holds the bus for 12 cycles.
+  assign frame_start = trigger & (beats_left == '0) & ~last_beat_waiting;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_beat_waiting <= 1'b0;
+    end else begin
+      last_beat_waiting <= trg_clk_q & (beats_left == 3'd1);
+    end
+  end
+
   // Hold trg_clk low one more cycle when a frame starts while it is low, so
   // the first beat still loads 1.5 cycles before a rising edge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stretch <= 1'b0;
     end else begin
-      stretch <= trigger & ~trg_clk_q;
+      stretch <= frame_start & ~trg_clk_q;
     end
   end
 
@@ -44,7 +58,7 @@ module trg_out (
       trg_data_out <= '0;
       beats_left <= '0;
       time_left <= '0;
-    end else if (trigger) begin
+    end else if (frame_start) begin
       trg_data_out <= {2'b10, trigger_source};
       beats_left <= 3'(TIME_BEATS);
       time_left <= {1'b0, trigger_time};

@@ -5,6 +5,7 @@ module skarn_tb;
 
   localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
   localparam int RING_LOW_CYCLES = 8;
+  localparam int STREAM_LEAD = 4;
 
   // Pins
   logic core_clk = 0;
@@ -270,12 +271,99 @@ module skarn_tb;
     bit [4:0] source;
     longint c0;
     bit zero_settings;
+    bit optional;
   } expected_frame_t;
+
+  typedef struct {
+    longint sample;
+    bit [4:0] source;
+    longint load;
+    bit stretched;
+  } observed_frame_t;
+
+  typedef enum {FRAME_DROPPED, FRAME_SENT, FRAME_UNDECIDED} frame_outcome_t;
 
   bit tracking = 0;
   longint word_c0[65536];
   expected_frame_t expected_frames[$];
   longint words_written = 0;
+  int frames_dropped = 0;
+  longint trigger_c0[$];
+  longint trigger_words[$];
+  bit [4:0] trigger_sources[$];
+  frame_outcome_t trigger_outcomes[$];
+
+  // Last trigger whose frame may be on the bus, as a count of the words that the model took
+  longint bus_word = -2 * FRAME_CYCLES;
+  bit bus_load_known = 1;
+
+  // Words held back from the model while the word that a command meets in mid-traffic is not known: the word that a
+  // force meets, named by its frame, and the word that carries an arm, named by TRIG_TIME when that word triggers.
+  // The held words then go to the model with each command on its word, and the frames seen meanwhile are checked.
+  bit deferring = 0;
+  bit force_open = 0;
+  bit arm_open = 0;
+  bit [31:0] deferred_words[$];
+  longint deferred_c0[$];
+  longint deferred_first = 0;
+  longint forced_index = -1;
+  longint armed_index = -1;
+  longint forced_reach = -1;
+  longint passed_reach = -1;
+  observed_frame_t held_frames[$];
+
+  function automatic void start_deferring(bit force_unknown, bit arm_unknown);
+    deferring = 1;
+    force_open = force_unknown;
+    arm_open = arm_unknown;
+    deferred_first = model.time_base;
+    forced_index = -1;
+    armed_index = -1;
+  endfunction
+
+  function automatic void release_deferred();
+    bit waiting = model.force_waiting;
+    model.force_waiting = 0;
+    deferring = 0;
+    force_open = 0;
+    arm_open = 0;
+    foreach (deferred_words[i]) begin
+      if (i == forced_index) model.force_waiting = waiting;
+      if (i == armed_index) void'(model.execute(1, ADDRESS_COMMAND, COMMAND_ARM));
+      model_word(deferred_words[i], deferred_c0[i]);
+    end
+    deferred_words.delete();
+    deferred_c0.delete();
+    foreach (held_frames[i]) check_frame(held_frames[i]);
+    held_frames.delete();
+  endfunction
+
+  // Find the forced word from the frame's time, and keep where it and the word before it reached the sequencer
+  function automatic void resolve_force(longint sample);
+    longint index = (sample >> 1) - deferred_first;
+    force_open = 0;
+    if (sample % 2 != 0) failure($sformatf("forced trigger time %0d is not a sample 0 time", sample));
+    if (index < 0 || index >= deferred_words.size())
+      failure($sformatf("forced trigger time %0d names no word taken after the force was sent", sample));
+    else begin
+      forced_index = index;
+      forced_reach = deferred_c0[index] + 7;
+      passed_reach = index > 0 ? deferred_c0[index - 1] + 7 : -1;
+    end
+    if (!arm_open) release_deferred();
+  endfunction
+
+  // Find the arm word from the trigger time that it set, with the force dropped if no forced frame came
+  function automatic void resolve_arm(longint sample);
+    longint index = (sample >> 1) - deferred_first;
+    arm_open = 0;
+    force_open = 0;
+    if (sample % 2 != 0) failure($sformatf("the arm word's trigger time %0d is not a sample 0 time", sample));
+    if (index < 0 || index >= deferred_words.size())
+      failure($sformatf("trigger time %0d names no word taken after the arm was sent", sample));
+    else armed_index = index;
+    release_deferred();
+  endfunction
 
   function automatic void word_written(bit [31:0] word, longint at);
     longint edges_so_far = core_count + ((core_enable && core_next <= at) ? 1 : 0);
@@ -289,17 +377,62 @@ module skarn_tb;
     fifo_reads.push_back(c0);
     words_written++;
     if (!tracking) return;
-    word_c0[model.time_base % 65536] = known ? c0 : -1;
+    if (deferring) begin
+      deferred_words.push_back(word);
+      deferred_c0.push_back(known ? c0 : -1);
+      return;
+    end
+    model_word(word, known ? c0 : -1);
+  endfunction
+
+  // Decide whether the bus sends a trigger's frame. Each word takes at least one core cycle, so a trigger 12 words
+  // after the last frame is sent even where c0 is not known; closer than that, only c0 decides.
+  function automatic frame_outcome_t frame_outcome(longint c0, longint word_index);
+    bit clear = word_index - bus_word >= FRAME_CYCLES;
+    if (c0 >= 0 && (bus_load_known || clear)) begin
+      // Here the last frame loaded 12 or more cycles back
+      if (!bus_load_known) model.frame_load = c0 + TRIGGER_LATENCY - FRAME_CYCLES;
+      bus_load_known = 1;
+      if (!model.frame_sent(c0)) return FRAME_DROPPED;
+      bus_word = word_index;
+      return FRAME_SENT;
+    end
+    bus_word = word_index;
+    bus_load_known = 0;
+    return clear ? FRAME_SENT : FRAME_UNDECIDED;
+  endfunction
+
+  function automatic void bus_reset();
+    bus_word = -2 * FRAME_CYCLES;
+    bus_load_known = 1;
+  endfunction
+
+  function automatic void model_word(bit [31:0] word, longint c0);
+    word_c0[model.time_base % 65536] = c0;
     model.take_word(word);
     while (model.triggers.size() != 0) begin
       trigger_t fired = model.triggers.pop_front();
       expected_frame_t frame;
+      frame_outcome_t outcome;
       bit zero = model.glitch == 0;
       foreach (model.deskew[c]) if (model.deskew[c] != 0) zero = 0;
       frame.sample = fired.sample;
       frame.source = fired.source;
       frame.c0 = word_c0[fired.word % 65536];
       frame.zero_settings = zero;
+      outcome = frame_outcome(frame.c0, model.words_taken - 1);
+      trigger_c0.push_back(frame.c0);
+      trigger_words.push_back(fired.word);
+      trigger_sources.push_back(fired.source);
+      trigger_outcomes.push_back(outcome);
+      if (outcome == FRAME_DROPPED) begin
+        frames_dropped++;
+        note($sformatf("trigger source %0d time %0d sends no frame: its first beat falls %0d core cycles after that of the frame on the bus",
+                       frame.source, frame.sample, frame.c0 + TRIGGER_LATENCY - model.frame_load));
+        continue;
+      end
+      frame.optional = outcome == FRAME_UNDECIDED;
+      if (frame.optional) note($sformatf("trigger source %0d time %0d may or may not send a frame", frame.source, frame.sample));
       expected_frames.push_back(frame);
     end
   endfunction
@@ -314,6 +447,7 @@ module skarn_tb;
   int beat = -1;
   bit [5:0] beats[6];
   longint frame_load = 0;
+  longint bus_first_beat = -2 * FRAME_CYCLES;
   bit frame_stretched = 0;
   int frames_seen = 0;
   int frames_stretched = 0;
@@ -322,6 +456,7 @@ module skarn_tb;
   longint frame_loads[$];
   longint frame_words[$];
   bit print_latency = 1;
+  bit trg_high[4096];
 
   always @(trg_data) begin
     if (trg_checked && rst_n) begin
@@ -331,10 +466,14 @@ module skarn_tb;
     end
   end
 
+  // Keep the trg_clk level at each core_clk rising edge
+  always @(posedge core_clk) trg_high[core_count % 4096] = trg_clk;
+
   always @(negedge rst_n) begin
     trg_last_rise = -1;
     trg_last_fall = -1;
     beat = -1;
+    bus_first_beat = -2 * FRAME_CYCLES;
   end
 
   always @(negedge trg_clk) begin
@@ -364,53 +503,86 @@ module skarn_tb;
     trg_last_rise = rst_n ? now : -1;
   end
 
+  // A frame holds the bus whole: every beat after the first comes one trg_clk period of two core cycles later, without trg_data[6]
   function automatic void trigger_beat(bit [6:0] value, longint now);
-    if (beat < 0) begin
+    if (beat >= 0) begin
+      if (trg_period_last < round_ps(2 * core_period) - 2 || trg_period_last > round_ps(2 * core_period) + 2)
+        failure($sformatf("trg_clk period of %0d ps before beat %0d of a trigger frame, not two core cycles", trg_period_last, beat));
+      if (!value[6]) begin
+        beats[beat] = value[5:0];
+        beat++;
+        if (beat == 6) begin
+          beat = -1;
+          trigger_frame_done();
+        end
+        return;
+      end
+      failure($sformatf("trigger frame cut after %0d beats: trg_data[6] set where beat %0d was due (0x%0h)", beat, beat, value));
+    end else begin
       if (value == 0) return;
       if (!value[6]) begin
         failure($sformatf("trigger bus not zero when idle: 0x%0h", value));
         return;
       end
-      beat = 0;
-      frame_load = core_count - 1;
-      if (core_rise[frame_load % 1024] < now - round_ps(1.5 * core_period) - 2
-          || core_rise[frame_load % 1024] > now - round_ps(1.5 * core_period) + 2)
-        failure("trg_clk rising edge is not 1.5 core cycles after a core_clk rising edge");
-      frame_stretched = trg_period_last > round_ps(2.5 * core_period) || trg_period_before > round_ps(2.5 * core_period);
-    end else if (value[6]) failure($sformatf("trigger beat %0d has trg_data[6] set", beat));
-    beats[beat] = value[5:0];
-    beat++;
-    if (beat == 6) begin
-      beat = -1;
-      trigger_frame_done();
     end
+    frame_begin(value, now);
+  endfunction
+
+  function automatic void frame_begin(bit [6:0] value, longint now);
+    frame_load = core_count - 1;
+    if (core_rise[frame_load % 1024] < now - round_ps(1.5 * core_period) - 2
+        || core_rise[frame_load % 1024] > now - round_ps(1.5 * core_period) + 2)
+      failure("trg_clk rising edge is not 1.5 core cycles after a core_clk rising edge");
+    if (frame_load - bus_first_beat < FRAME_CYCLES)
+      failure($sformatf("first beats of two trigger frames %0d core cycles apart, under the %0d that a frame holds the bus",
+                        frame_load - bus_first_beat, FRAME_CYCLES));
+    bus_first_beat = frame_load;
+    frame_stretched = trg_period_last > round_ps(2.5 * core_period) || trg_period_before > round_ps(2.5 * core_period);
+    beats[0] = value[5:0];
+    beat = 1;
   endfunction
 
   function automatic void trigger_frame_done();
-    longint sample = {beats[5], beats[4], beats[3], beats[2], beats[1]};
-    bit [4:0] source = beats[0][4:0];
+    observed_frame_t frame;
+    frame.sample = {beats[5], beats[4], beats[3], beats[2], beats[1]};
+    frame.source = beats[0][4:0];
+    frame.load = frame_load;
+    frame.stretched = frame_stretched;
     frames_seen++;
     if (beats[0][5] || beats[5][5]) failure("trigger frame has a reserved bit set");
-    frame_loads.push_back(frame_load);
-    frame_words.push_back(sample >> 1);
-    if (expected_frames.size() == 0) begin
-      failure($sformatf("unexpected trigger frame: source %0d, time %0d", source, sample));
+    frame_loads.push_back(frame.load);
+    frame_words.push_back(frame.sample >> 1);
+    if (deferring) begin
+      held_frames.push_back(frame);
+      if (force_open && frame.source == SOURCE_FORCED) resolve_force(frame.sample);
       return;
     end
-    begin
-      expected_frame_t expected = expected_frames.pop_front();
-      if (source != expected.source) mismatch("trigger frame source", expected.source, source);
-      if (sample != expected.sample) mismatch("trigger frame time", expected.sample, sample);
-      if (expected.c0 >= 0) begin
-        last_latency = frame_load - expected.c0;
-        if (last_latency != 8) mismatch("trigger latency in core cycles", 8, last_latency);
-        if (frame_stretched) frames_stretched++;
-        else frames_direct++;
-        note($sformatf("trigger frame source %0d time %0d, latency %0d cycles, bus phase %s", source, sample, last_latency,
-                       frame_stretched ? "stretched" : "direct"));
-        if (expected.zero_settings && print_latency) $display("FIGURE trigger_latency_cycles %0d", last_latency);
-      end else note($sformatf("trigger frame source %0d time %0d", source, sample));
+    check_frame(frame);
+  endfunction
+
+  function automatic void check_frame(observed_frame_t frame);
+    expected_frame_t expected;
+
+    // Pass over undecided triggers that sent no frame
+    while (expected_frames.size() != 0 && expected_frames[0].optional
+           && (expected_frames[0].sample != frame.sample || expected_frames[0].source != frame.source))
+      void'(expected_frames.pop_front());
+    if (expected_frames.size() == 0) begin
+      failure($sformatf("unexpected trigger frame: source %0d, time %0d", frame.source, frame.sample));
+      return;
     end
+    expected = expected_frames.pop_front();
+    if (frame.source != expected.source) mismatch("trigger frame source", expected.source, frame.source);
+    if (frame.sample != expected.sample) mismatch("trigger frame time", expected.sample, frame.sample);
+    if (expected.c0 >= 0) begin
+      last_latency = frame.load - expected.c0;
+      if (last_latency != TRIGGER_LATENCY) mismatch("trigger latency in core cycles", TRIGGER_LATENCY, last_latency);
+      if (frame.stretched) frames_stretched++;
+      else frames_direct++;
+      note($sformatf("trigger frame source %0d time %0d, latency %0d cycles, bus phase %s", frame.source, frame.sample, last_latency,
+                     frame.stretched ? "stretched" : "direct"));
+      if (expected.zero_settings && print_latency) $display("FIGURE trigger_latency_cycles %0d", last_latency);
+    end else note($sformatf("trigger frame source %0d time %0d", frame.source, frame.sample));
   endfunction
 
   // Neighbouring chips: shift while framed, answer each command with its data inverted
@@ -547,12 +719,20 @@ module skarn_tb;
 
   // One command: returns the reply of the previous one, and computes the expected reply of this one at its frame end
   task automatic access(bit write, bit [14:0] address, bit [31:0] data, bit [31:0] care = 32'hFFFFFFFF);
+    shift_command(write, address, data);
+    expect_command(write, address, data, care);
+  endtask
+
+  task automatic shift_command(bit write, bit [14:0] address, bit [31:0] data);
     bit [47:0] reply;
     ring_command({write, address, data}, reply);
     judge(reply);
     last_command = {write, address, data};
     read_value = reply[31:0];
     expect_label = $sformatf("%s %s", write ? "write" : "read", register_name(address));
+  endtask
+
+  function automatic void expect_command(bit write, bit [14:0] address, bit [31:0] data, bit [31:0] care = 32'hFFFFFFFF);
     if (core_in_reset) begin
       expect_reply.status = REPLY_NOT_READY;
       expect_reply.data = 0;
@@ -562,7 +742,7 @@ module skarn_tb;
       if (expect_reply.status == REPLY_OK && !write) expect_reply.mask &= care;
     end
     expect_valid = 1;
-  endtask
+  endfunction
 
   // Configuration is written while stopped or frozen, so an armed acquisition is stopped first
   task automatic write_register(bit [14:0] address, bit [31:0] data);
@@ -645,9 +825,17 @@ module skarn_tb;
     while (din_queue.size() != 0 || din_active) @(din_kick);
     wait_ns(cycles * core_period / 1000.0);
     if (beat >= 0) wait_ns(16 * core_period / 1000.0);
-    if (expected_frames.size() != 0) begin
-      failure($sformatf("%0d expected trigger frames did not appear, first: source %0d time %0d", expected_frames.size(),
-                        expected_frames[0].source, expected_frames[0].sample));
+    begin
+      int missing = 0;
+      int first = 0;
+      foreach (expected_frames[i])
+        if (!expected_frames[i].optional) begin
+          if (missing == 0) first = i;
+          missing++;
+        end
+      if (missing != 0)
+        failure($sformatf("%0d expected trigger frames did not appear, first: source %0d time %0d", missing,
+                          expected_frames[first].source, expected_frames[first].sample));
       expected_frames.delete();
     end
   endtask
@@ -774,6 +962,7 @@ module skarn_tb;
     din_holding = 0;
     expected_frames.delete();
     model.chip_reset();
+    bus_reset();
     expect_valid = 0;
     before_known = 0;
     after_known = 0;
@@ -811,8 +1000,7 @@ module skarn_tb;
     power_up();
     note("configuring every unit for the sustained peak");
     write_register(ADDRESS_CHANNEL_ENABLE, 32'hFFFF);
-    set_unit(0, 0, 0, 1, 3, 3);
-    set_unit(1, 9, 1, 1, 6, 4);
+    for (int u = 0; u < SH_UNITS; u++) set_unit(u, (9 * u) % CHANNELS, u % 2, 1, 3 + 3 * u, 3 + u);
     for (int r = 0; r < RECOGNIZERS; r++) begin
       bit [47:0] terms = with_term(0, r, r % 2 ? TERM_FALLING : TERM_RISING);
       terms = with_term(terms, r + 8, TERM_EITHER);
@@ -825,10 +1013,10 @@ module skarn_tb;
     levels_now = ~phase;
     hold_words(1);
     arm();
-    peak_start = now_ps();
-    $display("FIGURE peak_start_ns %0d", peak_start / 1000);
     note("every channel toggling each sample, all logs written each word");
     await_commands();
+    peak_start = now_ps();
+    $display("FIGURE peak_start_ns %0d", peak_start / 1000);
     for (int i = 0; i < 4000; i++) din_queue.push_back({~phase, phase});
     din_kick++;
     wait_ns(3000.0);
@@ -836,9 +1024,12 @@ module skarn_tb;
     check_register(ADDRESS_LOG + 3 * LOG_DEPTH + 17);
     check_register(ADDRESS_LOG + 7 * LOG_DEPTH);
     flush_ring();
-    while (din_queue.size() != 0) @(din_kick);
-    quiet();
+
+    // End the window once the words before the last sampled one have passed the pipeline to the logs
+    while (din_queue.size() != 0 || din_active) @(din_kick);
+    wait_ns(12 * core_period / 1000.0);
     $display("FIGURE peak_end_ns %0d", now_ps() / 1000);
+    quiet();
     levels_now = ~phase;
     model_says(model.trig_valid && model.state == POST, "the workload sequence triggers and logs on");
     check_register(ADDRESS_STATUS);
@@ -892,6 +1083,115 @@ module skarn_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------- triggers closer than a frame
+  int close_dropped_low = 0;
+  int close_dropped_high = 0;
+  int close_sent = 0;
+  int close_forced = 0;
+  longint close_c0[$];
+  int close_armed = -1;
+
+  // Re-arm in mid-traffic. Word 0 is the word that waited in the input register, and words 1 to 40 carry channel 0
+  // high from word rise on. They start STREAM_LEAD ring cycles before the arm's frame ends, delayed by delay din
+  // periods. The frame starts on a ring_clk edge of the given parity, so that cases of one parity meet the same phases
+  // of the three clocks, which repeat every 80 ns, and their arm lands on the same din_clk edge. The arm word
+  // triggers at its sample 0, close behind the trigger of a word taken before it.
+  task automatic rearm_in_traffic(int rise, int delay, bit force_waits, int parity);
+    longint frame_end;
+    longint round_trip;
+    bit [31:0] value;
+    longint armed;
+    await_commands();
+
+    // Align the frame to the clocks
+    do @(posedge ring_clk); while (ring_count % 2 != parity);
+    start_deferring(force_waits, 1);
+    trigger_c0.delete();
+    trigger_words.delete();
+    trigger_sources.delete();
+    trigger_outcomes.delete();
+    // The frame starts at the next falling edge, and ring_frame falls 48 falling edges later
+    fork
+      begin
+        repeat (48 + 1 - STREAM_LEAD) @(negedge ring_clk);
+        wait_ns(delay * din_period / 1000.0);
+        for (int i = 1; i <= 40; i++) din_queue.push_back(i >= rise ? 32'h0001_0001 : 32'h0);
+        din_kick++;
+      end
+    join_none
+    shift_command(1, ADDRESS_COMMAND, COMMAND_ARM);
+    expect_reply = '{REPLY_OK, 0, 32'hFFFFFFFF};
+    expect_valid = 1;
+    @(posedge ring_clk);
+    frame_end = core_count;
+    repeat (RING_LOW_CYCLES) @(posedge ring_clk);
+    round_trip = core_count;
+    quiet();
+    levels_now = 16'h0001;
+
+    // Read TRIG_TIME, which names the arm word, before the model can say what it holds
+    shift_command(0, ADDRESS_TRIG_TIME, 0);
+    expect_valid = 0;
+    shift_command(0, ADDRESS_STATUS, 0);
+    value = read_value;
+    armed = longint'(value[28:1]) - deferred_first;
+    close_c0 = deferred_c0;
+    close_armed = int'(armed);
+    if (deferring && armed >= 0 && armed < deferred_c0.size()) begin
+      if (deferred_c0[armed] <= frame_end)
+        failure($sformatf("the arm word was taken at core edge %0d, before the arm's frame ended at %0d", deferred_c0[armed], frame_end));
+      if (armed > 0 && deferred_c0[armed - 1] > round_trip)
+        failure($sformatf("the word before the arm word was taken at core edge %0d, after the round trip ended at %0d",
+                          deferred_c0[armed - 1], round_trip));
+      if (force_open && deferred_c0[0] + 7 <= frame_end)
+        failure("no forced frame, although the word after the force reached the sequencer before the arm's frame ended");
+    end
+    resolve_arm(value[28:0]);
+    expect_command(0, ADDRESS_STATUS, 0);
+    if (value[28:0] != model.trig_time) mismatch("TRIG_TIME read before the arm word was known", model.trig_time, value[28:0]);
+    check_register(ADDRESS_TRIG_SOURCE);
+    model_says(model.state == FROZEN && model.trig_valid && model.trig_source == 0 && model.trig_time == 2 * (deferred_first + armed),
+               "the arm word triggers at its sample 0 and acquisition freezes");
+
+    // Report where the arm word's first beat fell against the frame before it
+    if (trigger_c0.size() == 2) begin
+      longint distance = trigger_c0[1] - trigger_c0[0];
+      bit high = trg_high[(trigger_c0[1] + TRIGGER_LATENCY) % 4096];
+      bit sent = trigger_outcomes[1] != FRAME_DROPPED;
+      string first = "trigger";
+      string level = "low";
+      string outcome = "not sent";
+      if (trigger_sources[0] == SOURCE_FORCED && !sent) close_forced++;
+      if (!sent && high) close_dropped_high++;
+      if (!sent && !high) close_dropped_low++;
+      if (sent && distance == FRAME_CYCLES) close_sent++;
+      if (trigger_sources[0] == SOURCE_FORCED) first = "forced";
+      if (high) level = "high";
+      if (sent) outcome = "sent";
+      note($sformatf("arm word %0d words after the %s word: first beat due %0d core cycles after the frame before, with trg_clk %s, frame %s",
+                     deferred_first + armed - trigger_words[0], first, distance, level, outcome));
+    end else note($sformatf("%0d triggers in the stream: arm word %0d", trigger_c0.size(), armed));
+  endtask
+
+  // Arm with channel 0 low and din_clk stopped, then re-arm in mid-traffic with channel 0 rising at word rise
+  task automatic rearm_case(int rise, int parity);
+    settle_levels(0);
+    arm();
+    hold_words(2);
+    quiet();
+    rearm_in_traffic(rise, 0, 0, parity);
+  endtask
+
+  // The same with a force waiting, so that word 0 is the forced word, and the words start delay din periods later
+  task automatic forced_rearm_case(int delay);
+    settle_levels(0);
+    arm();
+    hold_words(2);
+    quiet();
+    send_force("force waiting for the words that carry a re-arm");
+    rearm_in_traffic(1, delay, 1, 0);
+  endtask
+
   // ---------------------------------------------------------------- latency
   task automatic test_latency();
     power_up();
@@ -927,6 +1227,40 @@ module skarn_tb;
     flush_ring();
     note($sformatf("frames in the direct bus phase %0d, in the stretched phase %0d", frames_direct, frames_stretched));
     if (frames_direct == 0 || frames_stretched == 0) failure("triggers did not cover both trg_clk bus phases");
+
+    note("re-arm in mid-traffic: the arm word triggers close behind a trigger from before the arm");
+    set_recognizer(0, with_term(0, 0, TERM_HIGH), 0);
+    set_step(0, 0, 1);
+
+    // Find the arm word with channel 0 rising at word 1, then move the rise so that the arm word's first beat falls
+    // 1 to 12 cycles after the frame before. The words' c0 step by one or two cycles, so a second pass moves din_clk
+    // by half a period and starts the frames on the other ring_clk parity, which puts the steps elsewhere.
+    begin
+      bit covered[FRAME_CYCLES + 1];
+      foreach (covered[d]) covered[d] = 0;
+      for (int parity = 0; parity < 2; parity++) begin
+        longint calibration[$];
+        int arm_word;
+        din_origin += parity * round_ps(din_period / 2.0);
+        rearm_case(1, parity);
+        calibration = close_c0;
+        arm_word = close_armed;
+        if (arm_word < 2 || arm_word >= calibration.size()) failure($sformatf("the first re-arm landed on word %0d", arm_word));
+        else
+          for (int distance = 1; distance <= FRAME_CYCLES; distance++)
+            for (int rise = arm_word - 1; rise >= 1 && !covered[distance]; rise--)
+              if (calibration[arm_word] - calibration[rise] == distance) begin
+                covered[distance] = 1;
+                rearm_case(rise, parity);
+              end
+        din_origin -= parity * round_ps(din_period / 2.0);
+      end
+    end
+    flush_ring();
+    note($sformatf("re-arm frames not sent: %0d with trg_clk low, %0d with trg_clk high; sent 12 cycles after the frame before: %0d",
+                   close_dropped_low, close_dropped_high, close_sent));
+    if (close_dropped_low == 0 || close_dropped_high == 0 || close_sent == 0)
+      failure("the re-arm cases did not cover both trg_clk phases and a frame sent 12 cycles after the one before");
   endtask
 
   // ---------------------------------------------------------------- setup and hold
@@ -1360,11 +1694,11 @@ module skarn_tb;
   endtask
 
   // Start the first frame after rst_n on the fourth ring_clk edge, the first at which a frame may begin
-  task automatic first_ring_access_after_reset();
+  task automatic first_ring_access_after_reset(bit write = 0, bit [14:0] address = ADDRESS_ID, bit [31:0] data = 0);
     @(posedge ring_clk);
     @(posedge ring_clk);
     @(posedge ring_clk);
-    access(0, ADDRESS_ID, 0);
+    access(write, address, data);
   endtask
 
   task automatic check_configuration();
@@ -1975,6 +2309,7 @@ module skarn_tb;
       tracking = 0;
       din_holding = 0;
       model.chip_reset();
+      bus_reset();
       expect_valid = 0;
       ring_end = -100;
       push48(bits, {1'b1, ADDRESS_POST_COUNT, 32'h0000_0321});
@@ -2188,6 +2523,378 @@ module skarn_tb;
     flush_ring();
   endtask
 
+  // ---------------------------------------------------------------- force
+  task automatic send_force(string label);
+    note(label);
+    command(COMMAND_FORCE);
+  endtask
+
+  // Arm with the input quiet and let the arm word through
+  task automatic arm_quiet();
+    arm();
+    hold_words(2);
+    quiet();
+  endtask
+
+  task automatic check_trigger();
+    check_register(ADDRESS_STATUS);
+    check_register(ADDRESS_TRIG_TIME);
+    check_register(ADDRESS_TRIG_SOURCE);
+  endtask
+
+  task automatic no_trigger(string label, int count = 6);
+    hold_words(count);
+    quiet();
+    check_trigger();
+    expect_trigger(0, 0, label);
+  endtask
+
+  // Send a few words and stop din_clk, so that the last of them waits in the input register as the next word taken
+  task automatic stage_words(int count, int rise_at = -1);
+    wave_start(2 * count);
+    if (rise_at >= 0) wave_level(3, rise_at, 1);
+    wave_send();
+    quiet();
+  endtask
+
+  task automatic expect_forced(longint word_time, string label);
+    model_says(model.trig_valid && model.trig_source == SOURCE_FORCED && model.trig_time == 2 * word_time,
+               $sformatf("%s: forced trigger at sample %0d (model source %0d at %0d)", label, 2 * word_time, model.trig_source,
+                         model.trig_time));
+  endtask
+
+  // Stream random words, send a force among them, and bound the word that it met by the ring round trip
+  task automatic force_mid_traffic();
+    longint start = words_written;
+    longint frame_end;
+    longint round_trip;
+    bit [31:0] word;
+    await_commands();
+    for (int i = 0; i < 700; i++) begin
+      word = {16'(random_below(65536)), 16'(random_below(65536))};
+      din_queue.push_back(word);
+    end
+    levels_now = word[31:16];
+    din_kick++;
+    while (words_written < start + 120) @(din_kick);
+    start_deferring(1, 0);
+    send_force("force sent while words stream in");
+    @(posedge ring_clk);
+    frame_end = core_count;
+    repeat (RING_LOW_CYCLES) @(posedge ring_clk);
+    round_trip = core_count;
+    quiet();
+    if (deferring) begin
+      failure("no forced trigger frame appeared in mid-traffic");
+      release_deferred();
+      return;
+    end
+    note($sformatf("the forced word is word %0d after the force was sent (time %0d), and it reached the sequencer %0d core cycles after the frame end",
+                   forced_index + 1, deferred_first + forced_index, forced_reach - frame_end));
+    if (forced_reach <= frame_end)
+      failure($sformatf("the forced word reached the sequencer at core edge %0d, not after the frame end at %0d", forced_reach, frame_end));
+    if (passed_reach > round_trip)
+      failure($sformatf("the word before the forced one reached the sequencer at core edge %0d, after the round trip ended at %0d",
+                        passed_reach, round_trip));
+    expect_forced(deferred_first + forced_index, "mid-traffic force");
+  endtask
+
+  task automatic test_force();
+    longint forced_time;
+    power_up();
+
+    note("ID of the release with the force command");
+    check_register(ADDRESS_ID);
+    write_register(ADDRESS_POST_COUNT, 6);
+    set_recognizer(0, with_term(0, 3, TERM_RISING), 0);
+    set_step(0, 14, 1);
+    settle_levels(0);
+
+    note("force in stopped: refused, and nothing changes");
+    send_force("force in stopped");
+    check_register(ADDRESS_STATUS);
+    hold_words(4);
+    quiet();
+    check_trigger();
+
+    note("force with an arm pending: refused, and the arm goes on");
+    command(COMMAND_ARM);
+    send_force("force with the arm pending in stopped");
+    check_register(ADDRESS_STATUS);
+    no_trigger("arm word after a refused force");
+    command(COMMAND_ARM);
+    send_force("force with a second arm pending in armed");
+    check_register(ADDRESS_STATUS);
+    no_trigger("second arm word after a refused force");
+
+    note("force in armed with din_clk stopped: it waits, then triggers at the next word's sample 0");
+    send_force("force in armed");
+    check_register(ADDRESS_STATUS);
+    check_register(ADDRESS_TRIG_SOURCE);
+    forced_time = model.time_base;
+    wave_start(2 * 3);
+    wave_pulse(0, 1, 1);
+    wave_pulse(9, 2, 2);
+    wave_send();
+    quiet();
+    expect_forced(forced_time, "force in armed");
+    model_says(model.state == POST, "three words after a forced trigger with POST_COUNT 6 acquisition is in post");
+    check_trigger();
+    send_force("force in post");
+    check_register(ADDRESS_STATUS);
+    wave_start(2 * 8);
+    for (int i = 0; i < 16; i += 3) wave_toggle(i, i);
+    wave_send();
+    quiet();
+    model_says(model.state == FROZEN, "post ends after six words");
+    send_force("force in frozen");
+    check_results();
+    check_pointers();
+    check_logs(2);
+
+    note("a second force while the first waits: ok, and one trigger");
+    settle_levels(0);
+    arm_quiet();
+    send_force("first force");
+    send_force("second force");
+    check_register(ADDRESS_STATUS);
+    forced_time = model.time_base;
+    hold_words(4);
+    quiet();
+    expect_forced(forced_time, "two forces");
+    check_trigger();
+
+    note("the forced word completes the last step at its sample 1: the step's trigger stands");
+    set_step(0, 0, 1);
+    settle_levels(0);
+    arm_quiet();
+    stage_words(4, 7);
+    send_force("force with a word waiting that has channel 3 rising at sample 1");
+    forced_time = model.time_base;
+    hold_words(4);
+    quiet();
+    model_says(model.trig_source == 0 && model.trig_time == 2 * forced_time + 1, "the step's source and sample 1 stand");
+    check_trigger();
+
+    note("the forced word completes the last step at its sample 0: the step's source stands");
+    settle_levels(0);
+    arm_quiet();
+    stage_words(4, 6);
+    send_force("force with a word waiting that has channel 3 rising at sample 0");
+    forced_time = model.time_base;
+    hold_words(4);
+    quiet();
+    model_says(model.trig_source == 0 && model.trig_time == 2 * forced_time, "the step's source stands at sample 0");
+    check_trigger();
+
+    note("the last step would complete in the word after the forced one: the force stands");
+    settle_levels(0);
+    arm_quiet();
+    stage_words(4);
+    send_force("force with channel 3 rising in the word after the waiting one");
+    forced_time = model.time_base;
+    stage_words(4, 0);
+    hold_words(2);
+    quiet();
+    expect_forced(forced_time, "step due one word later");
+    check_trigger();
+
+    note("the forced word completes step 0 of two: the force triggers");
+    set_step(1, 14, 1);
+    write_register(ADDRESS_SEQ_CONTROL, 1);
+    settle_levels(0);
+    arm_quiet();
+    stage_words(4, 7);
+    send_force("force with a word waiting that completes step 0");
+    forced_time = model.time_base;
+    hold_words(4);
+    quiet();
+    expect_forced(forced_time, "step 0 of two");
+    check_trigger();
+    write_register(ADDRESS_SEQ_CONTROL, 0);
+
+    note("a step on source 15 never completes, with every unit flagging");
+    write_register(ADDRESS_CHANNEL_ENABLE, 32'h0020);
+    for (int u = 0; u < SH_UNITS; u++) set_unit(u, 0, 0, 1, 4095, 4095);
+    set_step(0, 15, 1);
+    settle_levels(0);
+    arm_quiet();
+    wave_start(60);
+    for (int i = 4; i < 60; i += 7) wave_toggle(0, i);
+    for (int i = 5; i < 60; i += 5) wave_toggle(5, i);
+    wave_send();
+    hold_words(4);
+    quiet();
+    check_results();
+    expect_trigger(0, 0, "source 15 from a step");
+    for (int u = 0; u < SH_UNITS; u++) set_unit(u, 0, 0, 0, 0, 0);
+    write_register(ADDRESS_CHANNEL_ENABLE, 0);
+    set_step(0, 14, 1);
+
+    note("COMMAND bits together: stop, arm and bist_start come before force, clear_status acts with it");
+    settle_levels(0);
+    arm_quiet();
+    command(COMMAND_FORCE | COMMAND_STOP);
+    check_register(ADDRESS_STATUS);
+    command(COMMAND_FORCE | COMMAND_STOP);
+    command(COMMAND_FORCE | COMMAND_ARM);
+    check_register(ADDRESS_STATUS);
+    no_trigger("force with arm in stopped");
+    command(COMMAND_FORCE | COMMAND_ARM);
+    check_register(ADDRESS_STATUS);
+    no_trigger("force with arm in armed");
+    command(COMMAND_FORCE | COMMAND_BIST_START);
+    check_register(ADDRESS_STATUS);
+    no_trigger("force with bist_start in armed");
+    command(COMMAND_FORCE | COMMAND_CLEAR_STATUS);
+    check_register(ADDRESS_STATUS);
+    forced_time = model.time_base;
+    hold_words(2);
+    quiet();
+    expect_forced(forced_time, "force with clear_status");
+    check_trigger();
+
+    note("force in mid-traffic, POST_COUNT 30, zero deskew and glitch width");
+    write_register(ADDRESS_POST_COUNT, 30);
+    settle_levels(0);
+    arm_quiet();
+    force_mid_traffic();
+    check_results();
+    check_pointers();
+    check_logs(2);
+
+    note("a waiting force is dropped by stop");
+    settle_levels(0);
+    arm_quiet();
+    send_force("force in armed with din_clk stopped");
+    command(COMMAND_STOP);
+    check_register(ADDRESS_STATUS);
+    hold_words(4);
+    quiet();
+    check_trigger();
+    arm_quiet();
+    no_trigger("armed again after the stop");
+
+    note("a force in the first frame after input_reset ends waits, and the gap word drops it");
+    write_register(ADDRESS_CONTROL, 2);
+    tracking = 0;
+    write_register(ADDRESS_CONTROL, 0);
+    send_force("force with the FIFO closed");
+    model.set_input_ready(0);
+    check_register(ADDRESS_STATUS);
+    flush_ring();
+    hold_words(40);
+    quiet();
+    resync(levels_now);
+    model_says(model.state == STOPPED && model.gap && !model.force_waiting, "the gap word stops acquisition and drops the force");
+    check_trigger();
+    arm_quiet();
+    no_trigger("armed again after the gap");
+
+    note("a waiting force is dropped by an arm");
+    send_force("force in armed with din_clk stopped");
+    command(COMMAND_ARM);
+    check_register(ADDRESS_STATUS);
+    no_trigger("the arm word and the words after it");
+
+    note("a waiting force is dropped by acq_reset, and a force in the first frame after it ends is refused");
+    send_force("force in armed with din_clk stopped");
+    write_register(ADDRESS_CONTROL, 1);
+    tracking = 0;
+    write_register(ADDRESS_CONTROL, 0);
+    send_force("force after acq_reset");
+    flush_ring();
+    hold_words(14);
+    quiet();
+    resync(levels_now);
+    check_trigger();
+    arm_quiet();
+    no_trigger("armed again after acq_reset");
+
+    note("a waiting force is dropped by rst_n, and a force in the first frame out of reset is refused");
+    send_force("force in armed with din_clk stopped");
+    check_register(ADDRESS_STATUS);
+    flush_ring();
+    chip_reset();
+    hold_words(40);
+    first_ring_access_after_reset(1, ADDRESS_COMMAND, COMMAND_FORCE);
+    check_register(ADDRESS_STATUS, ~(32'h1 << STATUS_INPUT_READY) & ~(32'h1 << STATUS_OVERFLOW));
+    flush_ring();
+    quiet();
+    resync(levels_now);
+    check_trigger();
+    set_step(0, 14, 1);
+    write_register(ADDRESS_POST_COUNT, 6);
+    settle_levels(0);
+    arm_quiet();
+    no_trigger("armed again after rst_n");
+
+    note("core_clk started late after rst_n: a force answers not ready, then is refused in the first frame out of reset");
+    quiet();
+    core_stop();
+    wait_ns(100.0);
+    chip_reset();
+    core_in_reset = 1;
+    latency_known = 0;
+    wait_ns(400.0);
+    command(COMMAND_FORCE);
+    flush_ring();
+    await_commands();
+    core_start();
+    wait_ns(120.0);
+    core_in_reset = 0;
+    repeat (3) @(posedge ring_clk);
+    access(1, ADDRESS_COMMAND, COMMAND_FORCE);
+    check_register(ADDRESS_STATUS, ~(32'h1 << STATUS_INPUT_READY) & ~(32'h1 << STATUS_OVERFLOW));
+    flush_ring();
+    hold_words(40);
+    quiet();
+    resync(levels_now);
+    latency_known = 1;
+
+    note("force with bist_start in stopped starts BIST, and a force while BIST runs is refused");
+    command(COMMAND_FORCE | COMMAND_BIST_START);
+    check_register(ADDRESS_STATUS);
+    send_force("force during BIST");
+    check_register(ADDRESS_STATUS);
+    wait_bist(0, "BIST with a refused force");
+
+    note("force after the resets and BIST");
+    set_step(0, 14, 1);
+    settle_levels(0);
+    arm_quiet();
+    send_force("force in armed");
+    forced_time = model.time_base;
+    hold_words(8);
+    quiet();
+    expect_forced(forced_time, "force after the resets");
+    check_trigger();
+    check_pointers();
+
+    note("force, then a re-arm in mid-traffic whose arm word triggers close behind the forced word");
+    set_recognizer(0, with_term(0, 0, TERM_HIGH), 0);
+    set_step(0, 0, 1);
+    write_register(ADDRESS_POST_COUNT, 0);
+    forced_rearm_case(0);
+
+    // Delay the words so that the arm word's first beat falls 8 to 12 cycles after the forced frame's
+    begin
+      longint calibration[$] = close_c0;
+      int arm_word = close_armed;
+      if (arm_word < 2 || arm_word >= calibration.size()) failure($sformatf("the first re-arm landed on word %0d", arm_word));
+      else
+        for (int distance = 8; distance <= FRAME_CYCLES; distance++)
+          for (int delay = 1; delay < arm_word; delay++)
+            if (calibration[arm_word] - calibration[delay] == distance) begin
+              forced_rearm_case(delay);
+              break;
+            end
+    end
+    flush_ring();
+    note($sformatf("forced frames followed by a re-arm frame that was not sent: %0d", close_forced));
+    if (close_forced == 0) failure("no re-arm trigger came close enough behind a forced frame to be left unsent");
+  endtask
+
   endclass
 
   bench procedures = new();
@@ -2225,6 +2932,7 @@ module skarn_tb;
       "overflow": procedures.test_overflow();
       "ring": procedures.test_ring();
       "log_bist": procedures.test_log_bist();
+      "force": procedures.test_force();
       default: failure({"unknown test ", test_name});
     endcase
     procedures.quiet();

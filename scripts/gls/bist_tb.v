@@ -11,7 +11,7 @@ module gls_bist_tb;
   localparam [14:0] ADDRESS_COMMAND = 15'h0002;
   localparam [14:0] ADDRESS_STATUS = 15'h0003;
   localparam [14:0] ADDRESS_BIST_RESULT = 15'h0070;
-  localparam [31:0] ID_VALUE = 32'h534B_0001;
+  localparam [31:0] ID_VALUE = 32'h534B_0002;
   localparam [31:0] COMMAND_BIST_START = 32'h0000_0004;
   localparam integer STATUS_BIST_RUNNING = 4;
   localparam integer STATUS_BIST_DONE = 5;
