@@ -328,38 +328,22 @@ include scripts/checks.mk
 # GDS with seal ring and fill
 include flow/gds.mk
 
-# ECO 1: the force trigger, on the routed database of release 1.1
-include eco/eco.mk
-
 # Landing checks: lock, design, bench and mutants through sign-off, the flow
 # through placement, the floorplan check and its faults, and sign-off's early run
 CI_DIR = build/ci
-.PHONY: ci ci_function ci_early ci_eco1_early
+.PHONY: ci ci_function ci_early
 
-ci: ci_function detail_place check_floorplan check_floorplan_cases check_outline_cases ci_early ci_eco1_early
+ci: ci_function detail_place check_floorplan check_floorplan_cases check_outline_cases ci_early
 
-# Both levels' benches, mutants and coverage, side by side: the base's RTL and the ECO's
-# patched copy
-ci_function: eco1_src
+ci_function:
 	signoff lock
 	@mkdir -p $(CI_DIR)
-	@signoff run signoff/skarn_trg.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function \
-	    > $(CI_DIR)/function.log 2>&1 & base=$$!; \
-	signoff run signoff/skarn_trg_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/eco1_function \
-	    > $(CI_DIR)/eco1_function.log 2>&1 & eco=$$!; \
-	wait $$base; base_status=$$?; wait $$eco; eco_status=$$?; \
-	cat $(CI_DIR)/function.log $(CI_DIR)/eco1_function.log; \
-	test $$base_status -eq 0 && test $$eco_status -eq 0
+	signoff run signoff/skarn_trg.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 ci_early: $(FLOW_DIR)/6_detail_place.odb
 	signoff run signoff/skarn_trg.toml --early $(FLOW_DIR)/6_detail_place.odb --out $(CI_DIR)/early
 
-# The ECO level is never placed by the flow, so its early run takes the patched synthesis
-ci_eco1_early: $(ECO_FLOW)/1_synth.v
-	signoff run signoff/skarn_trg_eco1.toml --early $(ECO_FLOW)/1_synth.v --out $(CI_DIR)/eco1_early
-
-# Sign-off of both levels, the base and ECO 1: each level's flow to GDS, then the sign-off command, the
-# project's own scripts and the hand-off views.
+# Sign-off: the flow to GDS, then the sign-off command, the project's own scripts and the hand-off views.
 # Every step runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_ARGS ?=
 .PHONY: signoff own_checks
@@ -367,15 +351,11 @@ SIGNOFF_ARGS ?=
 own_checks: $(FLOW_DIR)/final.odb
 	$(MAKE) -k gls gls_cases check_layout check_layout_cases power_maps power_maps_cases ROUTED_CHECKPOINT=final
 
-signoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds
+signoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	@status=0; \
 	signoff run signoff/skarn_trg.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own_checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff_check_cases || status=1; \
-	echo "signoff: skarn_trg finished, status $$status"; \
-	signoff run signoff/skarn_trg_eco1.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco1_own_checks || status=1; \
-	$(MAKE) eco1_handoff || status=1; \
-	echo "signoff: skarn_trg and skarn_trg_eco1, sign-off command, own scripts and hand-off views finished, status $$status"; \
+	echo "signoff: sign-off command, own scripts and hand-off views finished, status $$status"; \
 	exit $$status

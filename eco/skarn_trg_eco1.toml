@@ -26,4 +26,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 100
+max = 92

@@ -18,6 +18,11 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # Behavioural model with per-instance stuck-at faults for the BIST runs
 model = ["tb/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
 
+# Power at the peak: the workload's sustained part, which it marks by two figures
+[power]
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+
 # Modes
 [[mode]]
 name = "func"
