@@ -147,13 +147,13 @@ Three gate-level runs on the routed netlist go with the hand-off (``make gls``, 
 RTL freeze
 ----------
 
-The RTL was frozen at commit 697eafe. Every RTL change after it needs a reason from a report, a review or a failing test, recorded in runs/. One change has been made since, at commit 31299f5: the register read-back and the log read multiplexers take one-hot picks decoded into registers, in place of the index decoded at the multiplexer, because both selects fanned out across the die and were the slowest paths of the routed design in the first full sign-off run (-0.816 ns and -0.238 ns, runs/flow_signoff_correlation.rst). Read latency is unchanged. Coverage has run in CI since the freeze.
+The RTL was frozen at commit 697eafe. Every RTL change after it needs a reason from a report, a review or a failing test, recorded in runs/. One change has been made since, at commit 31299f5: the register read-back and the log read multiplexers take one-hot picks decoded into registers, in place of the index decoded at the multiplexer, because both selects fanned out across the die and were the slowest paths of the routed design in the first full sign-off run (-0.816 ns and -0.238 ns, runs/flow_signoff_correlation.rst). Read latency is unchanged. Release 1.2 changes the RTL twice more, at commit ab9aa9e: the force command of the interface specification (section Force), and the start of a trigger frame, which ``trg_out`` now takes only on an idle bus because a trigger within a frame time of the last one cut that frame (runs/trigger_bus_frames.rst). Coverage has run in CI since the freeze.
 
 
 ECO 1: force trigger
 --------------------
 
-Release 1.2 adds the force command of the interface specification (``COMMAND`` bit 4, ``ID`` 0x534B0002) as a functional ECO on the routed database of release 1.1. The frozen design keeps its RTL, scripts and sign-off, and make still builds its ``final.odb`` byte for byte. The change lives in eco/. ``eco/force_trigger.patch`` changes ``cfg_regs``, ``sequencer`` and ``trg_core``, the reference model and the testbench, and make applies it to a copy under build/eco1/src, whose synthesis by the flow's own script (``make eco1_synth``) is the netlist that equivalence compares against. The ECO level ``skarn_trg_eco1`` has its own sign-off configuration, with the chip's limits, a ``[frozen]`` table that starts from release 1.1's ``final.odb``, and the goals below.
+The force command was first added to release 1.1 as a functional ECO on its routed database. Release 1.2 also mends the trigger bus in ``trg_out``, which release 1.1 shares, so release 1.2 is laid out anew from its own RTL and the ECO is no longer part of the build or CI. Its files stay in eco/ and run at commit fd7f9dc, where ``make eco1`` builds the ECO die and ``signoff run signoff/skarn_trg_eco1.toml`` gave ``SIGNOFF PASS`` on it (runs/eco1_force_trigger.rst). The rest of this section describes that ECO. ``eco/force_trigger.patch`` changed ``cfg_regs``, ``sequencer`` and ``trg_core``, the reference model and the testbench, and make applied it to a copy under build/eco1/src, whose synthesis by the flow's own script was the netlist that equivalence compared against. The ECO level ``skarn_trg_eco1`` had its own sign-off configuration (now eco/skarn_trg_eco1.toml), with the chip's limits, a ``[frozen]`` table that starts from release 1.1's ``final.odb``, and the goals below.
 
 The force takes the stop command's path from ``cfg_regs`` to the sequencer. A force register beside the stop command's decode pulses when a force is taken in armed with no arm pending, and a waiting flag in the sequencer holds it until a word in armed meets it. The trigger registers, the state and the post count load on the step's completion or on the force, and the source and the time's lowest bit take 15 and 0 unless the step completed.
 

@@ -88,6 +88,26 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# Take the rails off the east side of the core ring. Joined to it, the rails near the east pads
+# carried their rows' current along Metal1 into the ring, up to 0.86 of the DC limit at 1.25
+# times peak power, instead of up the stacks under the TopMetal1 straps. The west side keeps
+# them for the rows beside the SRAMs. Every shape of the rails' joints there, vias, patches and
+# the rail ends of rows cut by the keep-out, is lower than the 2 um Metal5 straps, which stay.
+set strap_height [expr {2 * [$block getDbUnitsPerMicron]}]
+set rail_shapes 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box xMin] < [$core xMax] || [$box getDY] >= $strap_height} {
+                continue
+            }
+            odb::dbSBox_destroy $box
+            incr rail_shapes
+        }
+    }
+}
+puts "pdn: $rail_shapes rail shapes taken off the east side of the core ring"
+
 # Join the pad connections to the ring, and strap each core supply pad
 source flow/pad_links.tcl
 
