@@ -65,3 +65,7 @@ eco1_first_edit,2026-12-25,0e8caef,3,ECO routed,-0.897,-9.541,0.187,0,,,,"runs/e
 eco1_splice_def,2026-12-25,0e8caef,3,ECO routed in scratch,,,,0,0,,,"runs/eco1_force_trigger.rst: scratch session from DEF with held nets special: 27 violations, 0 after three blocker rounds; copy of the wires failed (dbWireDecoder.getRect in Python)"
 eco1_splice_detach,2026-12-25,366999f,3,ECO routed,0.123,0.000,0.047,0,0,,,"runs/eco1_force_trigger.rst: held wires detached and reattached in the ECO database; crash in dbITerm::setAccessPoint until the stored pin access was cleared; then 87 nets, 0 router violations, 16 in the whole-design check (patches missing from the held wiring)"
 eco1_signoff,2026-12-25,fdc4294,3,signoff,0.110,0.000,0.049,0,0,636589,53.4,"runs/eco1_force_trigger.rst: signoff run signoff/skarn_trg_eco1.toml --record on the ECO database: SIGNOFF PASS, 30 checks; cells_added 25, cells_moved 0, nets_rerouted 87; the run before found 2 NW.b markers where the antenna repair's refill had failed"
+trigger_bus_frames,2026-12-26,ab9aa9e,3,bench,,,,,,,,"runs/trigger_bus_frames.rst: trg_out restarted a frame on any trigger; latency and force runs with re-arm triggers at n+1 to n+11 in both trg_clk phases fail on release 1.1's trg_out (47 and 15 mismatches) and on a copy without last_beat_waiting (5 and 5); pass on the mend; workload loads unit 2 (4,000 setup and 3,999 hold events)"
+peak_power_release_1_1,2026-12-26,fd7f9dc,3,power and ir at the peak,,,,,,,,"runs/peak_power_grid.rst: release 1.1's flow rebuilt, 10_eco.odb, power window on the sustained load, unit 2 loaded: 91.6 mW (63.6 over the whole run), drop 0.601%, worst VSS rail 0.689 of the DC limit"
+release_1_2_old_grid,2026-12-26,a792910,3,signoff power ir slack,0.009,,0.034,0,,,,"runs/peak_power_grid.rst: first layout of release 1.2's RTL with release 1.1's grid: 92.79 mW at the peak; supply maps FAIL, VSS rail end at the east ring 0.855 of the DC limit, 3 judged segments over 0.70"
+rails_off_east_ring,2026-12-26,328476e,3,grid edit on a routed copy,,,,,,,,"runs/peak_power_grid.rst: rail vias alone taken off: grid FAIL (149 shapes cut off); every rail shape under 2 um taken off: grid PASS, worst judged Metal1 0.538 VSS and 0.378 VDD, drop 0.632% and 0.482%, supply maps PASS"
