@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it: budgets, pin and area counts, timing across boundaries and corners, clock and power plans, and the design's own hazards. A second review of the plan added five cases (R1 to R5). A change of the compare bank during the RTL work was reviewed the same way (A1), and so was the plan of ECO 1, the force trigger of release 1.2 (E1 to E5). Each row gives the failing case as found, its severity, the fix now in the specification, and the test or run that covers it. Run names are the testbench's plusargs.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it: budgets, pin and area counts, timing across boundaries and corners, clock and power plans, and the design's own hazards. A second review of the plan added five cases (R1 to R5). A change of the compare bank during the RTL work was reviewed the same way (A1), and so was the plan of ECO 1, the force trigger of release 1.2 (E1 to E5). Two faults found later in the design itself are kept in the same form (F1 and F2). Each row gives the failing case as found, its severity, the fix now in the specification, and the test or run that covers it. Run names are the testbench's plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,13 @@ The plan was reviewed against the requirements before design work began, by work
      - minor
      - ``ID`` reads 0x534B0002 in release 1.2.
      - ``test=force`` on the ECO level: the ``ID`` read.
+   * - F1
+     - A re-arm in mid-traffic whose arm word triggers a few words behind a trigger from before the arm: the second trigger's first beat falls 9 core cycles after the first's, ``trg_out`` loads it over the frame on the bus and holds ``trg_clk``, and the receiver sees beats 0 to 3 of the first frame and then a new beat 0. A force after a re-arm meets the same.
+     - serious
+     - A frame holds the bus for 12 core cycles from its first beat. A trigger within that time sends no frame and is still taken by the acquisition, so every frame sent is whole and keeps the fixed latency (interface specification, Trigger bus).
+     - ``test=latency``: re-arm triggers at n + 1 to n + 11 in both ``trg_clk`` phases and at n + 12; ``test=force``: re-arm triggers at n + 9 to n + 11 behind a forced frame (runs/trigger_bus_frames.rst).
+   * - F2
+     - Sign-off's power counted the whole workload run, of which the sustained load is about 13%, so the grid was judged at 63.6 mW. At the peak (92.8 mW) a ``VSS`` rail end at the east side of the core ring carries 0.855 of the DC limit at 1.25 times, since the rails near the east pads feed from the ring along Metal1.
+     - serious
+     - Power, drop and current density are taken over the workload's sustained load, which loads every unit. The rails no longer join the east side of the core ring.
+     - Sign-off ``power`` and ``ir`` with the window, ``make power_maps`` (runs/peak_power_grid.rst).

@@ -131,7 +131,7 @@ Hold ``test_mode`` at 1 to test. Nine scan chains are stitched after placement, 
 ======= ============ ========== ========================== ==============================================
 Chain   Domain       Flops      Scan input                 Scan output
 ======= ============ ========== ========================== ==============================================
-0 to 6  ``core_clk`` 608 or 609 ``din[0]`` to ``din[6]``   ``trg_clk``, ``trg_data[0]`` to ``trg_data[5]``
+0 to 6  ``core_clk`` 609 or 610 ``din[0]`` to ``din[6]``   ``trg_clk``, ``trg_data[0]`` to ``trg_data[5]``
 7       ``din_clk``  349        ``din[7]``                 ``trg_data[6]``
 8       ``ring_clk`` 115        ``din[8]``                 ``ring_dout``
 ======= ============ ========== ========================== ==============================================
@@ -143,34 +143,34 @@ The memory BIST runs March C- with a solid and a checkerboard background on all 
 Power
 -----
 
-The sign-off workload (``test=workload``, mode ``func``, typical corner) draws 63.6 mW, of which 11.0 mW is the pads' own and 52.6 mW the core's. It is an estimate, since the SRAMs' share (3.0 mW) comes from their Liberty model. At 1.2 V the core takes 43.8 mA through the five ``VDD`` pads and back through the five ``VSS`` pads, 8.8 mA a pad on average, and 54.8 mA at 1.25 times the workload, for which the grid is sized. Sign-off's static analysis, with an ideal source at each bond pad, splits that current between the pads as below (``make power_maps``, positions as on the pinout page). Every pad connection meets the core ring, and each core ``VDD`` pad has a strap of its own from its pin to the ring (Power grid in the plan). The east pads lie nearest the logic and take the largest share. The split in silicon, with the pad cells' own resistance, was not analysed.
+Peak power is that of the sign-off workload's sustained load (``test=workload``, mode ``func``, typical corner, between its ``peak_start_ns`` and ``peak_end_ns`` figures), with every channel toggling each sample, every unit armed and every log written for each word. It is 92.8 mW, of which 11.0 mW is the pads' own and 81.8 mW the core's, 21.9 mW of that in the SRAMs, whose share rests on their Liberty model (sign-off run of commit ae21bc5). At 1.2 V the core takes 68.2 mA through the five ``VDD`` pads and back through the five ``VSS`` pads, 13.6 mA a pad on average, and 85.2 mA at 1.25 times peak power, for which the grid is sized. Sign-off's static analysis, with an ideal source at each bond pad, splits that current between the pads as below (``make power_maps``, positions as on the pinout page). Every pad connection meets the core ring, and each core ``VDD`` pad has a strap of its own from its pin to the ring (Power grid in the plan). The east pads lie nearest the logic and take the largest share. The split in silicon, with the pad cells' own resistance, was not analysed.
 
 ============== ============ ============
 Pad positions  ``VDD``      ``VSS``
 ============== ============ ============
-east 1 and 2   15.19 mA     16.11 mA
-east 12 and 13 9.38 mA      9.92 mA
-north 1 and 2  8.38 mA      8.20 mA
-north 5 and 6  4.30 mA      4.51 mA
-north 9 and 10 6.56 mA      5.07 mA
+east 1 and 2   19.96 mA     21.08 mA
+east 12 and 13 10.73 mA     12.55 mA
+north 1 and 2  15.02 mA     14.84 mA
+north 5 and 6  9.18 mA      9.28 mA
+north 9 and 10 13.25 mA     10.39 mA
 ============== ============ ============
 
-At the workload the worst static drop is 5.74 mV (0.479%) on ``VDD`` and 3.77 mV (0.314%) on ``VSS``, against 1.6% at the workload (2% at 1.25 times). The worst current density at 1.25 times the workload is 0.531 of the technology LEF's DC limit, in a ``VSS`` Metal1 rail, against 0.70. That figure covers straps, rings, vias and pad connections, which are what the specification's limit names. The Metal1 pin shapes of standard cells are reported but not judged. The worst of them at 1.25 times the workload is 0.738 of the limit on ``VSS`` at (1,578.79, 786.49) um, in the ``VSS`` pin of ``clkbuf_7_86_0_core_clk_core_regs`` (``sg13g2_buf_16``), and 0.611 on ``VDD`` at (1,536.33, 964.07) um, in the ``VDD`` pin of ``fanout2768`` (``sg13g2_buf_1``), in the sign-off run of commit c1123eb. Three ``VSS`` pin shapes are over 0.70 in all. Sign-off's solver joins every rectangle of a cell's supply pin to one node, so the rail current runs through the cells and gathers in such fingers, most of all beside decap cells. With fill cells in place of the decap cells the worst figures fall to 0.336 and 0.390 (runs/supply_maps_cell_pins.rst). The drop maps and current-density maps are in runs/ (ir_vdd.png, ir_vss.png, current_density_vdd.png and current_density_vss.png). Both figures rest on the estimated power. The fill holds 53,268 ``sg13g2_decap_8`` and 6,631 ``sg13g2_decap_4`` cells, about 2.0 nF, and the plan estimates about 2.8 nF of decoupling on the die in all. Dynamic drop was not analysed.
+At peak power the worst static drop is 7.61 mV (0.634%) on ``VDD`` and 5.80 mV (0.483%) on ``VSS``, against 1.6% at peak power (2% at 1.25 times). The worst current density at 1.25 times peak power is 0.518 of the technology LEF's DC limit, in a ``VSS`` Metal1 rail beside the west side of the core ring, against 0.70. That figure covers straps, rings, vias and pad connections, which are what the specification's limit names. The Metal1 rails join the core ring on its west side only, so that the rows near the east pads feed up the grid's via stacks rather than along the rails (runs/peak_power_grid.rst). The Metal1 pin shapes of standard cells are reported but not judged. The worst of them at 1.25 times peak power is 0.835 of the limit on ``VSS`` at (413.03, 1,285.17) um, in the ``VSS`` pin of the decap cell ``FILLER_243_98``, and 0.635 on ``VDD`` at (471.61, 1,288.81) um. Sign-off's solver joins every rectangle of a cell's supply pin to one node, so the rail current runs through the cells and gathers in such fingers, most of all beside decap cells (runs/supply_maps_cell_pins.rst). The drop maps and current-density maps are in runs/ (ir_vdd.png, ir_vss.png, current_density_vdd.png and current_density_vss.png). The fill holds 52,838 ``sg13g2_decap_8`` and 6,814 ``sg13g2_decap_4`` cells, about 2.0 nF, and the plan estimates about 2.7 nF of decoupling on the die in all. Dynamic drop was not analysed.
 
-ECO die of release 1.2
-----------------------
+Releases
+--------
 
-Release 1.2 is the ECO die ``skarn_trg_eco1``: release 1.1's layout with the force command of the interface specification added by ECO 1 (the plan, section ECO 1). Its pads, pins, outline, power grid and clock tree are those of release 1.1, and the pinout page holds for both. Read ``ID`` to tell the parts apart: 0x534B0001 for release 1.1, 0x534B0002 for release 1.2. ``make eco1_handoff`` writes the same views for the ECO die to build/eco1/handoff/ and reads them back as for the base. Scan chain 2 is two flops longer (611). The ECO level's sign-off run gave setup +0.110 ns at slow, hold +0.049 ns at fast, static drop 0.479% on ``VDD`` and 0.314% on ``VSS``, and the same worst current density of 0.531 (runs/eco1_force_trigger.rst).
+Read ``ID`` to tell the parts apart: 0x534B0001 for release 1.1, 0x534B0002 for release 1.2. Release 1.2 adds the force command and sends no frame for a trigger that comes while a frame is on the trigger bus (the interface specification, sections Force and Trigger bus). Its pads, pins, outline and core ring are those of release 1.1, and the pinout page holds for both. Its layout is new, so take every view from its own hand-off.
 
 Sign-off and open items
 -----------------------
 
-The die is one flat level, so sign-off timing is flat timing. ``signoff`` is run on ``signoff/skarn_trg.toml``. The recorded run on commit 36a4467, release 1.1, gives ``SIGNOFF PASS``, and so do the release run on a clean rebuild of that commit (runs/release_1_1.rst) and the recorded run on commit c1123eb, which changed only the hand-off models, on the same layout: setup +0.099 ns in ``func`` and ``bist`` at ``slow_1p08V_125C``, +1.472 ns at typical and +2.195 ns at fast, and +1.880 ns in ``shift`` at slow, a recovery check from ``rst_n`` at the 25 MHz scan clocks (+3.161 ns on data setup checks); hold +0.186 ns at slow, +0.091 ns at typical and +0.047 ns at ``fast_1p32V_m40C``, the same in every mode. DRC shows no marker and LVS matches 114,587 instances. The figures at the fast corner take the SRAMs' -55 C view.
+The die is one flat level, so sign-off timing is flat timing. ``signoff`` is run on ``signoff/skarn_trg.toml``. The recorded run on commit ae21bc5, release 1.2's layout, gives ``SIGNOFF PASS``: setup +0.085 ns in ``func`` and ``bist`` at ``slow_1p08V_125C``, +1.417 ns at typical and +2.159 ns at fast, and +1.457 ns in ``shift`` at slow at the 25 MHz scan clocks; hold +0.193 ns at slow, +0.099 ns at typical and +0.019 ns at ``fast_1p32V_m40C``, the same in every mode. DRC shows no marker and LVS matches 115,018 instances. The figures at the fast corner take the SRAMs' -55 C view. Release 1.1's recorded and release runs are in runs/release_1_1.rst.
 
 Open items, each with its record in runs/:
 
-* The ``core_clk`` tree's latency spreads over 0.75 ns at the slow corner, inside the port-skew limits (runs/flow_cts_gated_skew.rst).
+* The ``core_clk`` tree's latency spreads over 0.91 ns at the slow corner, inside the port-skew limits (runs/flow_cts_gated_skew.rst).
 * Each ECO round routes every signal net again (runs/flow_eco_incremental.rst).
 * Five mutants survive sign-off's draws, each traced as unobservable at the pins (runs/bench_first_pass.rst), and the testbench does not see two variants of the second review's fixes (runs/review_cases.rst).
-* With the decap fill, sign-off's static analysis gives the Metal1 rails a higher current density (0.531 of the limit on ``VSS``, against 0.317 with fill cells in their place) and ``VDD`` a higher drop, for the same cell currents. Its solver joins the four to six rectangles of a decap cell's supply pin to one node, and the decap cells draw no current, so a row's current runs through them (runs/supply_maps_cell_pins.rst). No analysis without those joins was run, so the true current in the fingers is not known.
+* With the decap fill, sign-off's static analysis carries rail current through the decap cells, whose four to six rectangles a supply pin it joins to one node while they draw no current (runs/supply_maps_cell_pins.rst). On release 1.1's layout the worst judged rail read 0.531 of the limit on ``VSS`` against 0.317 with fill cells in their place. No analysis without those joins was run, so the true current in the cell pins' fingers, up to 0.835 of the limit in that analysis, is not known.
 * The Liberty models read ``trg_data`` up to 0.177 ns pessimistic at slow with the derate, since the board gets no common-path credit inside the die (runs/handoff_readback.rst). The read-back does not place the LEF in any assembly, and the GDS is read only by sign-off's ``drc`` and ``lvs`` and, once, by the stricter antenna deck.

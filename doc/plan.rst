@@ -108,27 +108,27 @@ The north-east corner of the core, C/5 each way, is kept free of cells, routing 
 Power grid
 ----------
 
-Current enters only from the north and east pads. The core ring on TopMetal1 and TopMetal2 joins every core supply pad. The ring's north and south sides are on TopMetal2, with ``VDD`` outside ``VSS``, and so are the pad connections that the grid generator draws there, which it stops 2 um short of the ring. The flow therefore extends each ``VDD`` connection into the ``VDD`` ring and links each ``VSS`` connection on TopMetal1, under the ``VDD`` ring, to the ``VSS`` ring (flow/pad_links.tcl). Each core ``VDD`` pad also gets a strap of its own from its TopMetal2 pin to the ring, 10 to 30 um wide, since the generator draws none under the pad's TopMetal2 obstruction. Without these shapes the north pairs beyond the north-west corner fed the core only along the pad ring. TopMetal2 straps run east to west and TopMetal1 straps north to south over the whole core except the keep-out. Metal5 straps run east to west, dense over the SRAMs, whose Metal4 supply pins they cross, and sparse over the logic, where the compare banks need Metal5 tracks. Metal1 rails follow the rows.
+Current enters only from the north and east pads. The core ring on TopMetal1 and TopMetal2 joins every core supply pad. The ring's north and south sides are on TopMetal2, with ``VDD`` outside ``VSS``, and so are the pad connections that the grid generator draws there, which it stops 2 um short of the ring. The flow therefore extends each ``VDD`` connection into the ``VDD`` ring and links each ``VSS`` connection on TopMetal1, under the ``VDD`` ring, to the ``VSS`` ring (flow/pad_links.tcl). Each core ``VDD`` pad also gets a strap of its own from its TopMetal2 pin to the ring, 10 to 30 um wide, since the generator draws none under the pad's TopMetal2 obstruction. Without these shapes the north pairs beyond the north-west corner fed the core only along the pad ring. TopMetal2 straps run east to west and TopMetal1 straps north to south over the whole core except the keep-out. Metal5 straps run east to west, dense over the SRAMs, whose Metal4 supply pins they cross, and sparse over the logic, where the compare banks need Metal5 tracks. Metal1 rails follow the rows and join the core ring on its west side only. Joined on the east side too, the rails nearest the east pads carried their rows' current along Metal1 into the ring, up to 0.855 of the DC limit at 1.25 times peak power, so the grid stage takes those joints off after the generator has drawn them. The west joints stay, because the rows in the channel west of the SRAMs have no ``VDD`` strap of their own (runs/peak_power_grid.rst).
 
-The specification allows 2% static drop per rail at 1.25 times peak power, which is 1.6% at the workload's own power. It is shared as 0.3% in the pads and ring, 0.8% in the TopMetal mesh and 0.5% in Metal5, the via stacks and the rails. The far point from the supply is the south-west corner, where the input port sits. Every strap, via and pad connection is held under 70% of the technology LEF's DC limit at 1.25 times the workload's current. The supply maps (``make power_maps``) hold each of them to that limit from sign-off's per-segment currents, and ``make power_maps_cases`` shows the check failing on eight bad inputs: a strap and the pad connections over the limit, a segment off the grid, a cut line, a missing table, a pin above the supply, and a supply pad without current or with a twentieth of it. A supply pad that carries less than a quarter of the even share (the pads' total over their number) fails the maps, since its connection to the ring is then taken as broken.
+Peak power is that of the workload's sustained load, between the ``peak_start_ns`` and ``peak_end_ns`` figures that the workload prints, and sign-off measures power, drop and the supply maps' currents over that window. The specification allows 2% static drop per rail at 1.25 times peak power, which is 1.6% at the peak itself. It is shared as 0.3% in the pads and ring, 0.8% in the TopMetal mesh and 0.5% in Metal5, the via stacks and the rails. The far point from the supply is the south-west corner, where the input port sits. Every strap, via and pad connection is held under 70% of the technology LEF's DC limit at 1.25 times the peak current. The supply maps (``make power_maps``) hold each of them to that limit from sign-off's per-segment currents, and ``make power_maps_cases`` shows the check failing on eight bad inputs: a strap and the pad connections over the limit, a segment off the grid, a cut line, a missing table, a pin above the supply, and a supply pad without current or with a twentieth of it. A supply pad that carries less than a quarter of the even share (the pads' total over their number) fails the maps, since its connection to the ring is then taken as broken.
 
-The maps report the Metal1 pin shapes of standard cells without judging them, because the specification's limit names straps, vias and pad connections. Sign-off's solver joins every rectangle of a cell's supply pin to one node, so the rail current of a row runs through the cells and gathers in the fingers where two cells' links meet, most of all beside decap cells, which have four to six rectangles per pin and draw no current. In the sign-off run of commit c1123eb on the release 1.1 layout, the worst cell pin reads 0.738 of the DC limit on ``VSS``, in the ``VSS`` pin of ``clkbuf_7_86_0_core_clk_core_regs`` (``sg13g2_buf_16``, Metal1 box 1,578.68, 786.02 to 1,578.94, 787.45 um), and 0.611 on ``VDD``, in the ``VDD`` pin of ``fanout2768`` (``sg13g2_buf_1``), both at 1.25 times the workload. With fill cells in place of the decap cells the two fall to 0.336 and 0.390, and the worst judged Metal1 rail from 0.531 to 0.317 (run record "Cell pin shapes in the supply maps").
+The maps report the Metal1 pin shapes of standard cells without judging them, because the specification's limit names straps, vias and pad connections. Sign-off's solver joins every rectangle of a cell's supply pin to one node, so the rail current of a row runs through the cells and gathers in the fingers where two cells' links meet, most of all beside decap cells, which have four to six rectangles per pin and draw no current. In the sign-off run of commit ae21bc5, the worst cell pin reads 0.835 of the DC limit at 1.25 times the peak on ``VSS``, in the ``VSS`` pin of the decap cell ``FILLER_243_98`` (``sg13g2_decap_8``, Metal1 at 413.03, 1,285.17 um, in the channel west of the SRAMs where the rails join the ring), and 0.635 on ``VDD``, where the ``VDD`` pins of the decap cell ``FILLER_244_226`` and the buffer ``sram_pin_buffer_3036784`` overlap. The ``VSS`` figure is above the 0.70 bar, which the maps do not apply to cell pins. On release 1.1's layout, with fill cells in place of the decap cells, the worst cell pins fell from 0.738 and 0.611 to 0.336 and 0.390, and the worst judged Metal1 rail from 0.531 to 0.317 (run record "Cell pin shapes in the supply maps").
 
 Decoupling
 ~~~~~~~~~~
 
-Of the workload's 63.6 mW, 11.0 mW is the pads' own, so the core grid carries 52.6 mW, 0.32 nC at 1.2 V in each 7.27 ns cycle (0.39 nC if the whole 63.6 mW is counted). The clock tree takes 29.9 mW of it, 0.18 nC drawn at the rising edge. The grid and pads deliver the average, and the charge of the fast edges comes first from capacitance on the die. The table estimates that capacitance at the typical corner and 1.2 V. The decap cells, the SRAM's bit cell and fill capacitors and the n-well junction were measured in ngspice with the kit's typical models, and the net capacitance was summed by the timing tool on the typical extraction of the signed-off layout (runs/flow_decap.rst gives the deck).
+At the workload's peak, 92.8 mW, 11.0 mW is the pads' own, so the core grid carries 81.8 mW, 0.50 nC at 1.2 V in each 7.27 ns cycle (0.56 nC if the whole 92.8 mW is counted). The clock tree takes 31.6 mW of it, 0.19 nC drawn at the rising edge (sign-off run of commit ae21bc5). The grid and pads deliver the average, and the charge of the fast edges comes first from capacitance on the die. The table estimates that capacitance at the typical corner and 1.2 V. The decap cells, the SRAM's bit cell and fill capacitors and the n-well junction were measured in ngspice with the kit's typical models, and the net capacitance was summed by the timing tool on the typical extraction of release 1.1's signed-off layout (runs/flow_decap.rst gives the deck).
 
 ============================================= ============== =========================================================
 Source                                        Capacitance    Basis
 ============================================= ============== =========================================================
-Nets that hold their level in a cycle         about 600 pF   773 pF of pin and wire load, less the 175 pF that the switching power toggles each cycle
+Nets that hold their level in a cycle         about 550 pF   773 pF of pin and wire load, less the 218 pF that the peak's switching power toggles each cycle
 SRAM arrays                                   151 pF         8,192 bit cells of 1.47 fF and the macro's 276 fill capacitors, eight macros
 N-well junction                               about 43 pF    0.053 fF/um2 at 1.2 V over about 812,000 um2 of rows
-Decap cells                                   2.0 nF         53,268 ``sg13g2_decap_8`` of 35.5 fF and 6,631 ``sg13g2_decap_4`` of 17.9 fF in the fill
+Decap cells                                   2.0 nF         52,838 ``sg13g2_decap_8`` of 35.5 fF and 6,814 ``sg13g2_decap_4`` of 17.9 fF in the fill
 ============================================= ============== =========================================================
 
-Without decap cells the die holds about 0.8 nF, so one cycle's charge of the core drawn from it alone would pull the rails apart by 0.40 V. With the decap cells in every gap of four sites or more (sign-off run of commit 68d03ed), the total is about 2.8 nF, that bound falls to 0.11 V, and the clock tree's share at the edge to about 65 mV. These are bounds on the charge, not the dynamic drop, which was not analysed. The SRAM arrays count only their bit cells and fill capacitors, and the idle cells only their load capacitance, so the die holds somewhat more than the table.
+Without decap cells the die holds about 0.75 nF, so one cycle's charge of the core at the peak drawn from it alone would pull the rails apart by 0.66 V. With the decap cells in every gap of four sites or more, the total is about 2.7 nF, that bound falls to 0.18 V, and the clock tree's share at the edge to about 70 mV. These are bounds on the charge, not the dynamic drop, which was not analysed. The SRAM arrays count only their bit cells and fill capacitors, and the idle cells only their load capacitance, so the die holds somewhat more than the table.
 
 Interface budgets
 -----------------

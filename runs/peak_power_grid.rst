@@ -58,3 +58,32 @@ static drop ``VDD`` / ``VSS``          0.529% / 0.444%  0.632% / 0.482%
 ====================================== ================ ================
 
 The drop rises because the east rows no longer draw from the ring directly. It stays well inside 1.6% at the workload.
+
+Release 1.2's layout
+--------------------
+
+The flow ran again from the grid stage with the edit in place. Global and detailed placement gave every instance the same place as with the old grid (33,459 instances compared), since the edit lies outside the core. ``make signoff SIGNOFF_ARGS=--record`` on commit ae21bc5 then gave ``SIGNOFF PASS`` with 29 checks, and ``make power_maps`` on its results:
+
+.. code-block:: text
+
+   figures: ... power_mw=92.793 period_ns=7.2727 setup_slack_ns=0.084636 hold_slack_ns=0.019103 ...
+   power_maps:     Metal1      0.387     0.170 mA  (  661.02,  1288.98)  0.44 um followpin
+   power_maps: VDD static drop at the workload: worst 7.61 mV (0.634%, 0.793% at 1.25 times) at FILLER_216_2830/VDD
+   power_maps:     Metal1      0.518     0.228 mA  (  392.77,  1111.32)  0.44 um followpin
+   power_maps:     Metal1      0.835     0.217 mA  (  413.03,  1285.17)  0.26 um cell pin
+   power_maps:   0 of 357108 judged segments and vias over 0.70
+   power_maps: VSS static drop at the workload: worst 5.80 mV (0.483%, 0.604% at 1.25 times) at FILLER_168_1374/VSS
+   power_maps: PASS
+
+========================= ================= ================= =================
+Figure                    Release 1.1, run  Release 1.2, old  Release 1.2, rails
+                          average           grid, peak        off east, peak
+========================= ================= ================= =================
+power                     63.6 mW           92.8 mW           92.8 mW
+static drop VDD / VSS     0.479% / 0.314%   0.529% / 0.444%   0.634% / 0.483%
+worst judged Metal1       0.531             0.855             0.518
+worst cell pin            0.738             0.802             0.835
+core current at the pads  43.8 mA           not read          68.2 mA
+========================= ================= ================= =================
+
+The worst cell pin now lies in the channel west of the SRAMs, where the rails still join the ring, in the ``VSS`` pin of the decap cell ``FILLER_243_98``. Cell pins are reported and not judged (runs/supply_maps_cell_pins.rst). The peak's power splits into 31.6 mW of clock tree, 23.1 mW of sequential and 5.2 mW of combinational logic, 21.9 mW of SRAM and 11.0 mW of pads.

@@ -69,3 +69,4 @@ trigger_bus_frames,2026-12-26,ab9aa9e,3,bench,,,,,,,,"runs/trigger_bus_frames.rs
 peak_power_release_1_1,2026-12-26,fd7f9dc,3,power and ir at the peak,,,,,,,,"runs/peak_power_grid.rst: release 1.1's flow rebuilt, 10_eco.odb, power window on the sustained load, unit 2 loaded: 91.6 mW (63.6 over the whole run), drop 0.601%, worst VSS rail 0.689 of the DC limit"
 release_1_2_old_grid,2026-12-26,a792910,3,signoff power ir slack,0.009,,0.034,0,,,,"runs/peak_power_grid.rst: first layout of release 1.2's RTL with release 1.1's grid: 92.79 mW at the peak; supply maps FAIL, VSS rail end at the east ring 0.855 of the DC limit, 3 judged segments over 0.70"
 rails_off_east_ring,2026-12-26,328476e,3,grid edit on a routed copy,,,,,,,,"runs/peak_power_grid.rst: rail vias alone taken off: grid FAIL (149 shapes cut off); every rail shape under 2 um taken off: grid PASS, worst judged Metal1 0.538 VSS and 0.378 VDD, drop 0.632% and 0.482%, supply maps PASS"
+signoff_8,2026-12-26,ae21bc5,3,signoff,0.085,0.000,0.019,0,0,639747,53.5,"runs/peak_power_grid.rst: release 1.2's layout, rails off the east ring, power window on the sustained load: make signoff --record: SIGNOFF PASS, 29 checks; 92.8 mW, drop 0.634% and 0.483%, worst judged rail 0.518, cell pin 0.835 not judged; own scripts and cases, hand-off views, read-back and 9 cases pass; 52 min after the flow"
