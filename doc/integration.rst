@@ -64,7 +64,7 @@ Hand-off views
 
 How far the models can be trusted was measured by the read-back, each corner in sessions of its own, on a board netlist that instantiates the die once, against the netlist with the corner's SPEF, both with the ``func`` SDC view less its board driver:
 
-* The model writer computes every arc at nominal delay: it takes the derate out while it writes. At the board your derate then scales the model's delay arcs but not its setup and hold arcs, which are checks. Each input's setup and hold constraints therefore carry an OCV margin, edge by edge: the slack that the 5% derate takes from that pin in the netlist with the SPEF, measured in the session that writes the model. At slow the margins reach 0.371 ns (``ring_frame`` setup) and 0.239 ns (``din`` hold), at typical 0.222 ns and at fast 0.139 ns. Use the models with the SDC's derate. Without it, they read the inputs pessimistic by their margins.
+* The model writer computes every arc at nominal delay: it takes the derate out while it writes. At the board your derate then scales the model's delay arcs but not its setup and hold arcs, which are checks. Each input's setup and hold constraints therefore carry an OCV margin, edge by edge: the slack that the 5% derate takes from that pin in the netlist with the SPEF, measured in the session that writes the model. At slow the margins reach 0.381 ns (``ring_frame`` setup) and 0.261 ns (``din`` hold), at typical 0.228 ns and at fast 0.144 ns (``make handoff`` in the sign-off run of commit ae21bc5). Use the models with the SDC's derate. Without it, they read the inputs pessimistic by their margins.
 * With the 5% derate the models give the netlist's input slacks within 0.001 ns at every corner, and the read-back fails beyond 0.05 ns. The clock-to-output arcs are derated at the board without the common-path credit on ``core_clk`` that the netlist gets, so ``trg_data`` reads up to 0.177 ns pessimistic at slow (0.115 ns at typical, 0.080 ns at fast); the read-back fails on an output that reads more than 0.05 ns optimistic. In the netlist at slow, ``din`` keeps 2.04 ns of setup and 1.66 ns of hold, ``ring_frame`` 13.74 ns of setup.
 * ``rst_n`` is budgeted by a ``set_max_delay -ignore_clock_latency``, which a model arc cannot carry; the model gives it 1.36 ns more slack than the netlist at slow. Reset assertion is asynchronous and its release is synchronized on the die (Power-up and reset).
 * The models list ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS`` as inputs without arcs, where the LEF has them as supply pins.

@@ -108,7 +108,7 @@ The north-east corner of the core, C/5 each way, is kept free of cells, routing 
 Power grid
 ----------
 
-Current enters only from the north and east pads. The core ring on TopMetal1 and TopMetal2 joins every core supply pad. The ring's north and south sides are on TopMetal2, with ``VDD`` outside ``VSS``, and so are the pad connections that the grid generator draws there, which it stops 2 um short of the ring. The flow therefore extends each ``VDD`` connection into the ``VDD`` ring and links each ``VSS`` connection on TopMetal1, under the ``VDD`` ring, to the ``VSS`` ring (flow/pad_links.tcl). Each core ``VDD`` pad also gets a strap of its own from its TopMetal2 pin to the ring, 10 to 30 um wide, since the generator draws none under the pad's TopMetal2 obstruction. Without these shapes the north pairs beyond the north-west corner fed the core only along the pad ring. TopMetal2 straps run east to west and TopMetal1 straps north to south over the whole core except the keep-out. Metal5 straps run east to west, dense over the SRAMs, whose Metal4 supply pins they cross, and sparse over the logic, where the compare banks need Metal5 tracks. Metal1 rails follow the rows and join the core ring on its west side only. Joined on the east side too, the rails nearest the east pads carried their rows' current along Metal1 into the ring, up to 0.855 of the DC limit at 1.25 times peak power, so the grid stage takes those joints off after the generator has drawn them. The west joints stay, because the rows in the channel west of the SRAMs have no ``VDD`` strap of their own (runs/peak_power_grid.rst).
+Current enters only from the north and east pads. The core ring on TopMetal1 and TopMetal2 joins every core supply pad. The ring's north and south sides are on TopMetal2, with ``VDD`` outside ``VSS``, and so are the pad connections that the grid generator draws there, which it stops 2 um short of the ring. The flow therefore extends each ``VDD`` connection into the ``VDD`` ring and links each ``VSS`` connection on TopMetal1, under the ``VDD`` ring, to the ``VSS`` ring (flow/pad_links.tcl). Each core ``VDD`` pad also gets a strap of its own from its TopMetal2 pin to the ring, 10 to 30 um wide, since the generator draws none under the pad's TopMetal2 obstruction. Without these shapes the north pairs beyond the north-west corner fed the core only along the pad ring. TopMetal2 straps run east to west and TopMetal1 straps north to south over the whole core except the keep-out. Metal5 straps run east to west, dense over the SRAMs, whose Metal4 supply pins they cross, and sparse over the logic, where the compare banks need Metal5 tracks. Metal1 rails follow the rows and join the core ring on its west side only. Joined on the east side too, the rails nearest the east pads would carry their rows' current along Metal1 into the ring, which puts a rail end at 0.855 of the DC limit at 1.25 times peak power, so the grid stage takes those joints off after the generator has drawn them. The west joints stay, because the rows in the channel west of the SRAMs have no ``VDD`` strap of their own (runs/peak_power_grid.rst).
 
 Peak power is that of the workload's sustained load, between the ``peak_start_ns`` and ``peak_end_ns`` figures that the workload prints, and sign-off measures power, drop and the supply maps' currents over that window. The specification allows 2% static drop per rail at 1.25 times peak power, which is 1.6% at the peak itself. It is shared as 0.3% in the pads and ring, 0.8% in the TopMetal mesh and 0.5% in Metal5, the via stacks and the rails. The far point from the supply is the south-west corner, where the input port sits. Every strap, via and pad connection is held under 70% of the technology LEF's DC limit at 1.25 times the peak current. The supply maps (``make power_maps``) hold each of them to that limit from sign-off's per-segment currents, and ``make power_maps_cases`` shows the check failing on eight bad inputs: a strap and the pad connections over the limit, a segment off the grid, a cut line, a missing table, a pin above the supply, and a supply pad without current or with a twentieth of it. A supply pad that carries less than a quarter of the even share (the pads' total over their number) fails the maps, since its connection to the ring is then taken as broken.
 
