@@ -31,3 +31,5 @@ Workload
 --------
 
 The same change set the power workload to enable and load every setup/hold unit up to ``SH_UNITS``. Unit 2 had stayed disabled through the peak. Its events in the peak now read ``setup2=4000 hold2=3999``, beside 3,999 of each for units 0 and 1. The peak figures now mark the sustained load alone, from the queueing of the toggling words to 12 core cycles after the last one is sampled: ``peak_start_ns 109333`` and ``peak_end_ns 149421`` (40.1 us for 4,000 words).
+
+The workload run now fails when any unit flags no setup or no hold event during the sustained load. On a copy that loads units 0 and 1 only, as before, ``signoff run ... --only bench`` gives ``BENCH FAIL (1 mismatches), after: [151793 ns] ERROR setup/hold unit 2 flagged no setup or no hold event in the peak``, with ``setup2=0 hold2=0``. On the working tree ``design``, ``bench``, ``coverage``, ``gatesim`` (on the netlists of the sign-off run of commit ae21bc5) and ``mutants`` pass with it (93.3% and 85%).

@@ -997,6 +997,8 @@ module skarn_tb;
     bit [15:0] phase = 16'hA5C3;
     bit [31:0] value;
     longint peak_start;
+    longint setup_before[SH_UNITS];
+    longint hold_before[SH_UNITS];
     power_up();
     note("configuring every unit for the sustained peak");
     write_register(ADDRESS_CHANNEL_ENABLE, 32'hFFFF);
@@ -1017,6 +1019,10 @@ module skarn_tb;
     await_commands();
     peak_start = now_ps();
     $display("FIGURE peak_start_ns %0d", peak_start / 1000);
+    foreach (setup_before[u]) begin
+      setup_before[u] = model.setup_count[u];
+      hold_before[u] = model.hold_count[u];
+    end
     for (int i = 0; i < 4000; i++) din_queue.push_back({~phase, phase});
     din_kick++;
     wait_ns(3000.0);
@@ -1036,6 +1042,11 @@ module skarn_tb;
     check_register(ADDRESS_LOG + 5);
     command(COMMAND_STOP);
     report_counts("events in the peak run:");
+
+    // Hold the peak to its definition: every unit armed and flagging during the sustained load
+    foreach (setup_before[u])
+      if (model.setup_count[u] == setup_before[u] || model.hold_count[u] == hold_before[u])
+        failure($sformatf("setup/hold unit %0d flagged no setup or no hold event in the peak", u));
     note($sformatf("model trigger at sample %0d, logs at pointer %0d wrap %0d", model.trig_time, model.log_pointer[0], model.log_wrap[0]));
     check_results();
     check_pointers();
