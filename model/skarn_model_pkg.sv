@@ -11,7 +11,7 @@ package skarn_model_pkg;
 
   // Trigger bus
   localparam int TRIGGER_LATENCY = 8;
-  localparam int FRAME_CYCLES = 12;
+  localparam int FRAME_CYCLES = 14;
 
   // Register addresses
   localparam bit [14:0] ADDRESS_ID = 15'h0000;
@@ -585,7 +585,7 @@ package skarn_model_pkg;
       return 1;
     endfunction
 
-    // Send a trigger's frame only when the frame on the bus has had its 12 cycles
+    // Send a trigger's frame only when the frame on the bus has had its 14 cycles
     function bit frame_sent(longint c0);
       longint load = c0 + TRIGGER_LATENCY;
       if (load - frame_load < FRAME_CYCLES) return 0;

@@ -16,7 +16,7 @@ module trg_out (
   logic        stretch;
   logic [2:0]  beats_left;
   logic [29:0] time_left;
-  logic        last_beat_waiting;
+  logic [1:0]  tail_left;
   logic        frame_start;
 
   // Divide clk by 2 on its falling edge; this flop stays out of the scan chains
@@ -30,15 +30,21 @@ module trg_out (
 
   assign trg_clk_out = trg_clk_q;
 
-  // Start a frame only on an idle bus. The last beat waits one cycle for
-  // its trg_clk rising edge, so a frame holds the bus for 12 cycles.
-  assign frame_start = trigger & (beats_left == '0) & ~last_beat_waiting;
+  // Start a frame only on an idle bus. The last beat waits one cycle for its
+  // trg_clk rising edge, and the return to zero is loaded in the next trg_clk
+  // high phase and sampled one cycle later: the bus stays busy for 3 cycles
+  // after the last beat loads, so a frame holds it for 14 cycles. A frame
+  // that starts while trg_clk is low then never holds trg_clk over a change
+  // that is still due to be sampled.
+  assign frame_start = trigger & (beats_left == '0) & (tail_left == '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_beat_waiting <= 1'b0;
-    end else begin
-      last_beat_waiting <= trg_clk_q & (beats_left == 3'd1);
+      tail_left <= '0;
+    end else if (trg_clk_q & (beats_left == 3'd1)) begin
+      tail_left <= 2'd3;
+    end else if (tail_left != '0) begin
+      tail_left <= tail_left - 2'd1;
     end
   end
 

@@ -385,12 +385,12 @@ module skarn_tb;
     model_word(word, known ? c0 : -1);
   endfunction
 
-  // Decide whether the bus sends a trigger's frame. Each word takes at least one core cycle, so a trigger 12 words
-  // after the last frame is sent even where c0 is not known; closer than that, only c0 decides.
+  // Decide whether the bus sends a trigger's frame. Each word takes at least one core cycle, so a trigger FRAME_CYCLES
+  // words after the last frame is sent even where c0 is not known; closer than that, only c0 decides.
   function automatic frame_outcome_t frame_outcome(longint c0, longint word_index);
     bit clear = word_index - bus_word >= FRAME_CYCLES;
     if (c0 >= 0 && (bus_load_known || clear)) begin
-      // Here the last frame loaded 12 or more cycles back
+      // Here the last frame loaded FRAME_CYCLES or more cycles back
       if (!bus_load_known) model.frame_load = c0 + TRIGGER_LATENCY - FRAME_CYCLES;
       bus_load_known = 1;
       if (!model.frame_sent(c0)) return FRAME_DROPPED;
@@ -458,10 +458,15 @@ module skarn_tb;
   bit print_latency = 1;
   bit trg_high[4096];
 
+  // Every change of trg_data is sampled by the next trg_clk rising edge, so a change may not follow one that no rising
+  // edge has sampled yet
   always @(trg_data) begin
     if (trg_checked && rst_n) begin
       if (core_count == 0 || core_rise[core_count % 1024] != now_ps())
         failure($sformatf("trg_data changed to 0x%0h away from a core_clk rising edge", trg_data));
+      if (trg_change != 0 && trg_change > trg_last_rise)
+        failure($sformatf("trg_data changed to 0x%0h %0d ps after a change that no trg_clk rising edge sampled",
+                          trg_data, now_ps() - trg_change));
       trg_change = now_ps();
     end
   end
@@ -474,6 +479,7 @@ module skarn_tb;
     trg_last_fall = -1;
     beat = -1;
     bus_first_beat = -2 * FRAME_CYCLES;
+    trg_change = 0;
   end
 
   always @(negedge trg_clk) begin
@@ -492,8 +498,9 @@ module skarn_tb;
         failure($sformatf("trg_clk period of %0d ps, under two core cycles", now - trg_last_rise));
       if (trg_last_fall >= 0 && now - trg_last_fall < round_ps(core_period) - 2)
         failure($sformatf("trg_clk low for %0d ps, under one core cycle", now - trg_last_fall));
-      if (trg_change > now - round_ps(1.5 * core_period) + 2 && trg_change != 0)
-        failure($sformatf("trg_data changed %0d ps before the trg_clk rising edge", now - trg_change));
+      if (trg_change != 0 && trg_change > trg_last_rise
+          && (trg_change > now - round_ps(1.5 * core_period) + 2 || trg_change < now - round_ps(1.5 * core_period) - 2))
+        failure($sformatf("trg_data changed %0d ps before the trg_clk rising edge, not 1.5 core cycles", now - trg_change));
       if (trg_last_rise >= 0) begin
         trg_period_before = trg_period_last;
         trg_period_last = now - trg_last_rise;
@@ -1244,7 +1251,7 @@ module skarn_tb;
     set_step(0, 0, 1);
 
     // Find the arm word with channel 0 rising at word 1, then move the rise so that the arm word's first beat falls
-    // 1 to 12 cycles after the frame before. The words' c0 step by one or two cycles, so a second pass moves din_clk
+    // 1 to FRAME_CYCLES cycles after the frame before. The words' c0 step by one or two cycles, so a second pass moves din_clk
     // by half a period and starts the frames on the other ring_clk parity, which puts the steps elsewhere.
     begin
       bit covered[FRAME_CYCLES + 1];
@@ -1268,10 +1275,11 @@ module skarn_tb;
       end
     end
     flush_ring();
-    note($sformatf("re-arm frames not sent: %0d with trg_clk low, %0d with trg_clk high; sent 12 cycles after the frame before: %0d",
-                   close_dropped_low, close_dropped_high, close_sent));
+    note($sformatf("re-arm frames not sent: %0d with trg_clk low, %0d with trg_clk high; sent %0d cycles after the frame before: %0d",
+                   close_dropped_low, close_dropped_high, FRAME_CYCLES, close_sent));
     if (close_dropped_low == 0 || close_dropped_high == 0 || close_sent == 0)
-      failure("the re-arm cases did not cover both trg_clk phases and a frame sent 12 cycles after the one before");
+      failure($sformatf("the re-arm cases did not cover both trg_clk phases and a frame sent %0d cycles after the one before",
+                        FRAME_CYCLES));
   endtask
 
   // ---------------------------------------------------------------- setup and hold
@@ -2888,7 +2896,7 @@ module skarn_tb;
     write_register(ADDRESS_POST_COUNT, 0);
     forced_rearm_case(0);
 
-    // Delay the words so that the arm word's first beat falls 8 to 12 cycles after the forced frame's
+    // Delay the words so that the arm word's first beat falls 8 to FRAME_CYCLES cycles after the forced frame's
     begin
       longint calibration[$] = close_c0;
       int arm_word = close_armed;
