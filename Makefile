@@ -325,15 +325,18 @@ include scripts/gls/gls.mk
 # Layout checks of the routed design, and the supply maps from sign-off's currents
 include scripts/checks.mk
 
+# Long runs of the RTL bench and their bad inputs
+include scripts/long_bench/long_bench.mk
+
 # GDS with seal ring and fill
 include flow/gds.mk
 
-# Landing checks: lock, design, bench and mutants through sign-off, the flow
+# Landing checks: lock, design, bench and mutants through sign-off, the long bench runs, the flow
 # through placement, the floorplan check and its faults, and sign-off's early run
 CI_DIR = build/ci
 .PHONY: ci ci_function ci_early
 
-ci: ci_function detail_place check_floorplan check_floorplan_cases check_outline_cases ci_early
+ci: ci_function long_bench detail_place check_floorplan check_floorplan_cases check_outline_cases ci_early
 
 ci_function:
 	signoff lock
@@ -355,6 +358,7 @@ signoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	@status=0; \
 	signoff run signoff/skarn_trg.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own_checks || status=1; \
+	$(MAKE) -j 3 long_bench long_bench_cases || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff_check_cases || status=1; \
 	echo "signoff: sign-off command, own scripts and hand-off views finished, status $$status"; \

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it: budgets, pin and area counts, timing across boundaries and corners, clock and power plans, and the design's own hazards. A second review of the plan added five cases (R1 to R5). A change of the compare bank during the RTL work was reviewed the same way (A1), and so was the plan of ECO 1, the force trigger of release 1.2 (E1 to E5). Two faults found later in the design itself are kept in the same form (F1 and F2). Each row gives the failing case as found, its severity, the fix now in the specification, and the test or run that covers it. Run names are the testbench's plusargs.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it: budgets, pin and area counts, timing across boundaries and corners, clock and power plans, and the design's own hazards. A second review of the plan added five cases (R1 to R5). A change of the compare bank during the RTL work was reviewed the same way (A1), and so was the plan of ECO 1, the force trigger of release 1.2 (E1 to E5). Three faults found later in the design itself are kept in the same form (F1 to F3). Each row gives the failing case as found, its severity, the fix now in the specification, and the test or run that covers it. Run names are the testbench's plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -140,10 +140,15 @@ The plan was reviewed against the requirements before design work began, by work
    * - F1
      - A re-arm in mid-traffic whose arm word triggers a few words behind a trigger from before the arm: the second trigger's first beat falls 9 core cycles after the first's, ``trg_out`` loads it over the frame on the bus and holds ``trg_clk``, and the receiver sees beats 0 to 3 of the first frame and then a new beat 0. A force after a re-arm meets the same.
      - serious
-     - A frame holds the bus for 12 core cycles from its first beat. A trigger within that time sends no frame and is still taken by the acquisition, so every frame sent is whole and keeps the fixed latency (interface specification, Trigger bus).
-     - ``test=latency``: re-arm triggers at n + 1 to n + 11 in both ``trg_clk`` phases and at n + 12; ``test=force``: re-arm triggers at n + 9 to n + 11 behind a forced frame (runs/trigger_bus_frames.rst).
+     - A trigger whose first beat would load while a frame holds the bus sends no frame and is still taken by the acquisition, so every frame sent is whole and keeps the fixed latency (interface specification, Trigger bus; the time a frame holds the bus is F3's).
+     - ``test=latency``: re-arm triggers at n + 1 to n + 13, not sent, in both ``trg_clk`` phases, and at n + 14, sent; ``test=force``: re-arm triggers at n + 9 to n + 11, n + 13 and n + 14 behind a forced frame (runs/trigger_bus_frames.rst).
    * - F2
      - Sign-off's power counted the whole workload run, of which the sustained load is about 13%, so the grid was judged at 63.6 mW. At the peak (92.8 mW) a ``VSS`` rail end at the east side of the core ring carries 0.855 of the DC limit at 1.25 times, since the rails near the east pads feed from the ring along Metal1.
      - serious
      - Power, drop and current density are taken over the workload's sustained load, which loads every unit. The rails no longer join the east side of the core ring.
      - Sign-off ``power`` and ``ir`` with the window, ``make power_maps`` (runs/peak_power_grid.rst).
+   * - F3
+     - A re-arm whose arm word's first beat falls 13 core cycles after that of a frame whose beat 5 is not zero (trigger times of 2^24 samples or more): the frame's return to zero loads at n + 12, the new first beat loads over it at n + 13 with ``trg_clk`` low and holds ``trg_clk``, so the zero is never sampled and ``trg_data`` changes twice in one ``trg_clk`` low phase.
+     - serious
+     - A frame holds the bus 14 core cycles from its first beat, until its return to zero has been sampled, so no frame starts, and no stretch holds ``trg_clk``, over a change still due to be sampled (interface specification, Trigger bus).
+     - ``test=frame_tail`` of ``make long_bench``: the time base past 2^23 words, first beats 13 cycles after a frame loaded in both ``trg_clk`` phases, and the frame checker failing any change of ``trg_data`` that no ``trg_clk`` rise samples 1.5 core cycles later (runs/trigger_bus_tail.rst).

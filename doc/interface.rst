@@ -203,7 +203,7 @@ Beat   ``trg_data[6]`` ``trg_data[5:0]``
 
 The first beat is loaded exactly 8 core cycles after c0 of the word that holds the trigger sample. When that edge does not fall 1.5 cycles before a ``trg_clk`` rising edge, ``trg_clk`` holds its level for one more core cycle, so one ``trg_clk`` period lasts three core cycles. No ``trg_clk`` period is ever shorter than two core cycles, and no high or low phase shorter than one.
 
-A frame occupies the bus for 12 core cycles, from the edge that loads its first beat until its last beat has been sampled. A trigger whose first beat would load less than 12 core cycles after the first beat of the frame on the bus sends no frame, and that frame is sent whole. The acquisition still takes such a trigger, and ``TRIG_TIME`` and ``TRIG_SOURCE`` report it as usual. Every frame that is sent keeps the fixed latency.
+A frame occupies the bus for 14 core cycles, from the edge that loads its first beat until its return to zero has been sampled: the last beat loads 10 core cycles after the first and is sampled 1.5 cycles later, and the zero loads 12 cycles after the first beat and is sampled at 13.5. Between two frames, ``trg_data`` is therefore zero at one ``trg_clk`` rising edge at least. A trigger whose first beat would load less than 14 core cycles after the first beat of the frame on the bus sends no frame, and that frame is sent whole. The acquisition still takes such a trigger, and ``TRIG_TIME`` and ``TRIG_SOURCE`` report it as usual. Every frame that is sent keeps the fixed latency.
 
 Figures
 ~~~~~~~

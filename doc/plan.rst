@@ -147,7 +147,7 @@ Three gate-level runs on the routed netlist go with the hand-off (``make gls``, 
 RTL freeze
 ----------
 
-The RTL was frozen at commit 697eafe. Every RTL change after it needs a reason from a report, a review or a failing test, recorded in runs/. One change has been made since, at commit 31299f5: the register read-back and the log read multiplexers take one-hot picks decoded into registers, in place of the index decoded at the multiplexer, because both selects fanned out across the die and were the slowest paths of the routed design in the first full sign-off run (-0.816 ns and -0.238 ns, runs/flow_signoff_correlation.rst). Read latency is unchanged. Release 1.2 changes the RTL twice more, at commit ab9aa9e: the force command of the interface specification (section Force), and the start of a trigger frame, which ``trg_out`` now takes only on an idle bus because a trigger within a frame time of the last one cut that frame (runs/trigger_bus_frames.rst). Coverage has run in CI since the freeze.
+The RTL was frozen at commit 697eafe. Every RTL change after it needs a reason from a report, a review or a failing test, recorded in runs/. One change has been made since, at commit 31299f5: the register read-back and the log read multiplexers take one-hot picks decoded into registers, in place of the index decoded at the multiplexer, because both selects fanned out across the die and were the slowest paths of the routed design in the first full sign-off run (-0.816 ns and -0.238 ns, runs/flow_signoff_correlation.rst). Read latency is unchanged. Release 1.2 changes the RTL three times more: at commit ab9aa9e, the force command of the interface specification (section Force), and the start of a trigger frame, which ``trg_out`` now takes only on an idle bus because a trigger within a frame time of the last one cut that frame (runs/trigger_bus_frames.rst); at commit 58be43b, the time a frame holds the bus, now until its return to zero has been sampled, because a frame that started 13 core cycles after the one before loaded its first beat over that zero (runs/trigger_bus_tail.rst). Coverage has run in CI since the freeze.
 
 
 ECO 1: force trigger

@@ -1,6 +1,8 @@
 Trigger frames cut by a second trigger
 ======================================
 
+This record is of the first mend, at commit ab9aa9e, with the 12-cycle rule below. A frame now holds the bus 14 core cycles, until its return to zero has been sampled (runs/trigger_bus_tail.rst).
+
 A trigger that came while a frame was on the trigger bus cut that frame. ``trg_out`` loaded beat 0, restarted its beat count and time shift on every ``trigger``, and held ``trg_clk`` one more cycle when it was low, whatever frame it was still sending. The beat loaded just before was then overwritten before any rising edge of ``trg_clk``. Two triggers come that close when a re-arm's arm word triggers a few words behind a trigger from before the arm, or when a re-arm follows a forced trigger. Release 1.1's RTL and the release 1.2 patch had the same ``trg_out``.
 
 Rule and fix

@@ -265,6 +265,41 @@ module skarn_tb;
     din_kick++;
   endtask
 
+  // Fill: din_clk runs on the word grid with din held, for stretches of millions of words that only the chip's time base
+  // has to see. The words are counted, not modelled; the bench takes the time base from the chip afterwards.
+  longint fill_count = 0;
+  bit [31:0] fill_word = 0;
+  bit filling = 0;
+
+  initial begin : fill_driver
+    forever begin
+      longint slot;
+      while (!filling) #(1000.0);
+      din = fill_word;
+      slot = din_slot + 1;
+      while (din_grid(slot) < now_ps() + 1000) slot++;
+      for (longint i = 0; i < fill_count; i++) begin
+        longint rise;
+        rise = din_grid(slot + i);
+        wait_until(rise);
+        din_clk = 1;
+        if (din_holding) begin
+          word_written(din_held, rise);
+          din_holding = 0;
+        end
+        wait_until(rise + round_ps(din_period / 2.0));
+        din_clk = 0;
+      end
+      // The input port holds the last word until the next din_clk edge, as after any word
+      din_slot = slot + fill_count - 1;
+      din_edges += fill_count;
+      words_written += fill_count - 1;
+      din_held = fill_word;
+      din_holding = 1;
+      filling = 0;
+    end
+  end
+
   // Model every word that the FIFO takes while the bench knows it is open
   typedef struct {
     longint sample;
@@ -1108,6 +1143,9 @@ module skarn_tb;
   int close_forced = 0;
   longint close_c0[$];
   int close_armed = -1;
+  longint close_distance = -1;
+  bit close_first_high = 0;
+  longint close_first_word = -1;
 
   // Re-arm in mid-traffic. Word 0 is the word that waited in the input register, and words 1 to 40 carry channel 0
   // high from word rise on. They start STREAM_LEAD ring cycles before the arm's frame ends, delayed by delay din
@@ -1172,9 +1210,11 @@ module skarn_tb;
                "the arm word triggers at its sample 0 and acquisition freezes");
 
     // Report where the arm word's first beat fell against the frame before it
+    close_distance = -1;
     if (trigger_c0.size() == 2) begin
       longint distance = trigger_c0[1] - trigger_c0[0];
       bit high = trg_high[(trigger_c0[1] + TRIGGER_LATENCY) % 4096];
+      bit first_high = trg_high[(trigger_c0[0] + TRIGGER_LATENCY) % 4096];
       bit sent = trigger_outcomes[1] != FRAME_DROPPED;
       string first = "trigger";
       string level = "low";
@@ -1186,13 +1226,20 @@ module skarn_tb;
       if (trigger_sources[0] == SOURCE_FORCED) first = "forced";
       if (high) level = "high";
       if (sent) outcome = "sent";
+      close_distance = distance;
+      close_first_high = first_high;
+      close_first_word = trigger_words[0];
       note($sformatf("arm word %0d words after the %s word: first beat due %0d core cycles after the frame before, with trg_clk %s, frame %s",
                      deferred_first + armed - trigger_words[0], first, distance, level, outcome));
+      note($sformatf("the frame before has trigger time %0d and loaded its first beat with trg_clk %s", 2 * trigger_words[0],
+                     first_high ? "high" : "low"));
     end else note($sformatf("%0d triggers in the stream: arm word %0d", trigger_c0.size(), armed));
   endtask
 
   // Arm with channel 0 low and din_clk stopped, then re-arm in mid-traffic with channel 0 rising at word rise
-  task automatic rearm_case(int rise, int parity);
+  task automatic rearm_case(int rise, int parity, real lead_ns = 0.0);
+    // A lead of 80 ns (11 core cycles, 8 din_clk and 2 ring_clk periods) keeps every clock's alignment but the trg_clk phase
+    if (lead_ns > 0.0) wait_ns(lead_ns);
     settle_levels(0);
     arm();
     hold_words(2);
@@ -2914,6 +2961,70 @@ module skarn_tb;
     if (close_forced == 0) failure("no re-arm trigger came close enough behind a forced frame to be left unsent");
   endtask
 
+  // ---------------------------------------------------------------- frame tail (a long run)
+  // Beat 5 of a frame is trigger time [28:24], so the bus returns to zero after a frame only from 2^24 samples on. A
+  // frame's return to zero loads 12 core cycles after its first beat and is sampled at 13.5, so a first beat due 13
+  // cycles after it is the one that would load over it. The time base runs past 2^23 words, then re-arms in mid-traffic
+  // put the arm word's first beat 12 to 14 core cycles after a frame whose beat 5 is not zero, until 13 cycles has been
+  // met with that frame's first beat loaded in both trg_clk phases. The frame checker fails any change of trg_data that
+  // no trg_clk rise samples 1.5 core cycles later.
+  localparam longint FILL_WORDS = 64'd8388608 + 64;
+
+  task automatic fill_time_base(longint words);
+    quiet();
+    tracking = 0;
+    fill_count = words;
+    fill_word = {levels_now, levels_now};
+    filling = 1;
+    do wait_ns(1000.0); while (filling);
+    quiet();
+    resync(levels_now);
+  endtask
+
+  task automatic test_frame_tail();
+    bit covered[2] = '{0, 0};
+    int beside = 0;
+    power_up();
+    write_register(ADDRESS_POST_COUNT, 0);
+    set_recognizer(0, with_term(0, 0, TERM_HIGH), 0);
+    set_step(0, 0, 1);
+    note($sformatf("running the time base past %0d words", FILL_WORDS));
+    fill_time_base(FILL_WORDS);
+    note($sformatf("time base %0d", model.time_base));
+    if (model.time_base < FILL_WORDS) failure($sformatf("the time base read %0d after the fill", model.time_base));
+    for (int variant = 0; variant < 4 && !(covered[0] && covered[1]); variant++) begin
+      int parity = variant % 2;
+      longint shift = round_ps((variant / 2) * din_period / 2.0);
+      longint calibration[$];
+      int arm_word;
+      din_origin += shift;
+      rearm_case(1, parity);
+      calibration = close_c0;
+      arm_word = close_armed;
+      if (arm_word < 2 || arm_word >= calibration.size()) failure($sformatf("the first re-arm landed on word %0d", arm_word));
+      else
+        for (int distance = 12; distance <= 14; distance++)
+          for (int rise = arm_word - 1; rise >= 1; rise--)
+            if (calibration[arm_word] - calibration[rise] == distance) begin
+              // Once as calibrated and once 80 ns later, which loads the frame before in the other trg_clk phase
+              for (int lead = 0; lead < 2; lead++) begin
+                rearm_case(rise, parity, lead * 80.0);
+                if (close_distance < 0) continue;
+                if (close_first_word < 64'd8388608)
+                  failure($sformatf("the frame before has trigger time %0d, whose beat 5 is zero", 2 * close_first_word));
+                if (close_distance == 13) covered[close_first_high] = 1;
+                else beside++;
+              end
+              break;
+            end
+      din_origin -= shift;
+    end
+    flush_ring();
+    note($sformatf("first beats due 13 cycles after a frame with beat 5 not zero: frame before loaded with trg_clk low %0s, high %0s; %0d cases at 12 and 14 cycles",
+                   covered[0] ? "met" : "not met", covered[1] ? "met" : "not met", beside));
+    if (!covered[0] || !covered[1]) failure("no first beat due 13 cycles after a frame loaded in each trg_clk phase");
+  endtask
+
   endclass
 
   bench procedures = new();
@@ -2932,6 +3043,8 @@ module skarn_tb;
   initial begin : main
     real period_ns;
     void'($value$plusargs("test=%s", test_name));
+    // The frame tail test runs the time base past 2^23 words, 84 ms at one word each 10 ns
+    if (test_name == "frame_tail") watchdog_ns = 120000000;
     if ($value$plusargs("seed=%d", seed)) random_state ^= longint'(seed) * 64'h9E3779B97F4A7C15;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       // Keep the 11:8 ratio to din_clk exact when the stated period is that of 137.5 MHz
@@ -2952,6 +3065,7 @@ module skarn_tb;
       "ring": procedures.test_ring();
       "log_bist": procedures.test_log_bist();
       "force": procedures.test_force();
+      "frame_tail": procedures.test_frame_tail();
       default: failure({"unknown test ", test_name});
     endcase
     procedures.quiet();
