@@ -70,3 +70,5 @@ peak_power_release_1_1,2026-12-26,fd7f9dc,3,power and ir at the peak,,,,,,,,"run
 release_1_2_old_grid,2026-12-26,a792910,3,signoff power ir slack,0.009,,0.034,0,,,,"runs/peak_power_grid.rst: first layout of release 1.2's RTL with release 1.1's grid: 92.79 mW at the peak; supply maps FAIL, VSS rail end at the east ring 0.855 of the DC limit, 3 judged segments over 0.70"
 rails_off_east_ring,2026-12-26,328476e,3,grid edit on a routed copy,,,,,,,,"runs/peak_power_grid.rst: rail vias alone taken off: grid FAIL (149 shapes cut off); every rail shape under 2 um taken off: grid PASS, worst judged Metal1 0.538 VSS and 0.378 VDD, drop 0.632% and 0.482%, supply maps PASS"
 signoff_8,2026-12-26,ae21bc5,3,signoff,0.085,0.000,0.019,0,0,639747,53.5,"runs/peak_power_grid.rst: release 1.2's layout, rails off the east ring, power window on the sustained load: make signoff --record: SIGNOFF PASS, 29 checks; 92.8 mW, drop 0.634% and 0.483%, worst judged rail 0.518, cell pin 0.835 not judged; own scripts and cases, hand-off views, read-back and 9 cases pass; 52 min after the flow"
+frame_tail_long,2026-12-26,f33fafa,3,long bench,,,,,,,,"runs/trigger_bus_tail.rst: make long_bench +test=frame_tail, time base 8,388,707: PASS in 228 s with trg_out holding the bus 14 cycles; release 1.2's trg_out FAIL (27 mismatches, return to zero overwritten at n + 13); trg_out and model at 13 cycles FAIL by the frame checker alone; 20 s time limit FAIL"
+signoff_9,2026-12-26,58be43b,3,signoff,0.013,0.000,0.036,0,0,639719,53.5,"runs/trigger_bus_tail.rst: frame held 14 cycles; fresh clone with an empty build, make signoff --record: SIGNOFF PASS, 28 checks (lock N/A outside the workspace); 92.8 mW, drop 0.631% and 0.495%, worst judged rail 0.445, cell pin 0.640 not judged; skew 0.785 ns; LVS 115,286 instances; own scripts and cases, hand-off views, read-back and 9 cases pass; 2 h 15 min with the flow"
