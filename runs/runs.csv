@@ -72,3 +72,4 @@ rails_off_east_ring,2026-12-26,328476e,3,grid edit on a routed copy,,,,,,,,"runs
 signoff_8,2026-12-26,ae21bc5,3,signoff,0.085,0.000,0.019,0,0,639747,53.5,"runs/peak_power_grid.rst: release 1.2's layout, rails off the east ring, power window on the sustained load: make signoff --record: SIGNOFF PASS, 29 checks; 92.8 mW, drop 0.634% and 0.483%, worst judged rail 0.518, cell pin 0.835 not judged; own scripts and cases, hand-off views, read-back and 9 cases pass; 52 min after the flow"
 frame_tail_long,2026-12-26,f33fafa,3,long bench,,,,,,,,"runs/trigger_bus_tail.rst: make long_bench +test=frame_tail, time base 8,388,707: PASS in 228 s with trg_out holding the bus 14 cycles; release 1.2's trg_out FAIL (27 mismatches, return to zero overwritten at n + 13); trg_out and model at 13 cycles FAIL by the frame checker alone; 20 s time limit FAIL"
 signoff_9,2026-12-26,58be43b,3,signoff,0.013,0.000,0.036,0,0,639719,53.5,"runs/trigger_bus_tail.rst: frame held 14 cycles; fresh clone with an empty build, make signoff --record: SIGNOFF PASS, 28 checks (lock N/A outside the workspace); 92.8 mW, drop 0.631% and 0.495%, worst judged rail 0.445, cell pin 0.640 not judged; skew 0.785 ns; LVS 115,286 instances; own scripts and cases, hand-off views, read-back and 9 cases pass; 2 h 15 min with the flow"
+release_1_2,2026-12-26,87ce852,3,signoff --release,0.013,0.000,0.036,0,0,639719,53.5,"runs/release_1_2.rst: the fresh clone's build of 58be43b taken by the release commit, every stage up to date; make signoff --release: SIGNOFF PASS, 30 checks (lock, goals, record); own scripts, long bench, hand-off views and all cases pass; .ci/run on a fresh clone without an error in about 16 min"

@@ -32,4 +32,6 @@ On release 1.2's ``trg_out`` the run also reports the frames sent at n + 12 and 
 
 The time-out case (``run_time_out``, 20 s) fails with ``FAIL timed out after 20 s``.
 
+``signoff run signoff/skarn_trg.toml --only design,bench`` on a copy of commit 87ce852 with release 1.2's ``trg_out``: ``latency`` FAIL (4 mismatches, first ``first beats of two trigger frames 13 core cycles apart, under the 14 that a frame holds the bus``, then the frame at n + 13 and one at n + 12 as unexpected), ``force`` FAIL (2, the same at n + 13); the other ten runs pass. These runs see the frames that the 14-cycle rule no longer sends, but not the lost return to zero, since their trigger times are under 2^24 samples and beat 5 is zero.
+
 Sign-off's ``lock,design,bench,coverage,mutants`` on the working tree with the mend and the new checker: all PASS; coverage 100% of lines and branches, mutants 93.3% and 85% with the same five survivors. The ``latency`` run re-arms at every offset from n + 1 to n + 14 (n + 1 to n + 13 not sent, in both ``trg_clk`` phases; n + 14 sent), and ``force`` puts re-arm triggers at n + 9, 10, 11, 13 and 14 behind a forced frame.

@@ -6,7 +6,7 @@ SKARN-TRG is the 16-channel setup/hold and pattern trigger chip of a mixed-signa
 
 The picture is the routed, repaired and filled design of release 1.2 (`make routed_image`, the layout of the sign-off run of commit 58be43b): the eight SRAMs along the north edge, the logic below them, and the free north-east keep-out.
 
-**Status: release 1.2 is signed off; the latest tagged release is 1.1.** The full-size design of release 1.2 is routed, repaired, filled with decap cells, streamed to GDS with seal ring and fill, and the whole sign-off run (`make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit 58be43b with an empty build folder, 2026-12-26) gives `SIGNOFF PASS` with 28 checks passed, the die-area goal of the frozen outline among them, and 6 not applicable (lock has no workspace outside the project's checkout, frozen, rebuilt, levels and faults have nothing to judge, and record had just been written). The project's own scripts and their fault cases pass (gate-level scan, reset and BIST, the layout check and the supply maps), and the hand-off views are written and read back with their 9 fault cases, in the same command, which took 2 h 15 min with the flow. The long bench run and its two fault cases pass on the same RTL (runs/trigger_bus_tail.rst). Nothing stands in signoff/pending.
+**Status: release 1.2 is signed off and tagged (`v1.2`, commit 87ce852).** The full-size design of release 1.2 is routed, repaired, filled with decap cells, streamed to GDS with seal ring and fill, and the whole sign-off run (`make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit 58be43b with an empty build folder, 2026-12-26) gives `SIGNOFF PASS` with 28 checks passed, the die-area goal of the frozen outline among them, and 6 not applicable (lock has no workspace outside the project's checkout, frozen, rebuilt, levels and faults have nothing to judge, and record had just been written). The project's own scripts and their fault cases pass (gate-level scan, reset and BIST, the layout check and the supply maps), and the hand-off views are written and read back with their 9 fault cases, in the same command, which took 2 h 15 min with the flow. The long bench run and its two fault cases pass on the same RTL (runs/trigger_bus_tail.rst). Nothing stands in signoff/pending.
 
 ## Release 1.2
 
@@ -18,7 +18,7 @@ The force command was first built as a functional ECO on release 1.1's routed da
 
 Also since release 1.1, the hand-off's timing models carry the OCV of the inputs' checks. The model writer computes every arc at nominal delay, and a board's derate scales only delay arcs, so the inputs' setup and hold read up to 0.371 ns optimistic at slow. `make handoff` adds to each input's setup and hold constraints, edge by edge, the slack that the 5% derate takes from that pin in the netlist with the SPEF, and the read-back fails an input beyond 0.05 ns either way, or an output more than 0.05 ns optimistic (runs/handoff_readback.rst). A stricter copy of the kit's antenna deck, which credits only a diode on a gate's own net, found no marker in release 1.1's hand-off GDS and 342 once its antenna diodes were deleted (runs/antenna_strict_deck.rst).
 
-Release 1.2 has no tag yet: its sign-off run above is a fresh clone's, of commit 58be43b, whose flow inputs are those of the later commits, and the release run (`signoff run ... --release`) has not been run on it.
+Release 1.2 is commit 87ce852, tagged `v1.2`. Its sign-off run above is a fresh clone's, of commit 58be43b, whose flow inputs are those of the release commit. The release commit then took that build, found every stage up to date, and `make signoff SIGNOFF_ARGS=--release` gave `SIGNOFF PASS` with 30 checks passed, the lock, the die goal and the recorded figures among them, and every own script, the long bench run, the hand-off views and all fault cases passed; `.ci/run` on a fresh clone of the release commit ran to its last step without an error in about 16 minutes (runs/release_1_2.rst).
 
 ## Release 1.1
 
@@ -93,7 +93,7 @@ The chip is one flat level, so sign-off timing is flat timing.
 - doc/design_review.rst: the review of the plan
 - doc/integration.rst: notes for chip integration, with the hand-off views
 - doc/pinout.rst: the pads and their bond-pad coordinates, generated from the routed database
-- runs/: the table of runs and the record of each run that decided something; runs/release_1_1.rst and runs/release_1_0.rst record the releases
+- runs/: the table of runs and the record of each run that decided something; runs/release_1_2.rst, runs/release_1_1.rst and runs/release_1_0.rst record the releases
 
 ## RTL freeze
 
@@ -101,11 +101,10 @@ The RTL is frozen at commit 697eafe. Coverage runs in CI from the freeze on. Any
 
 ## Rebuild
 
-An uninterrupted `make signoff SIGNOFF_ARGS=--record` in a fresh clone of the release commit 36a4467, from a build folder that did not exist, gave `SIGNOFF PASS` with 29 checks passed in 2 h 5 min, and the own scripts, the hand-off views and their read-back passed with all their fault cases in the same command. The synthesis netlist, every checkpoint from the floorplan to `final.odb`, and the final netlists and DEF are byte for byte equal to those of the signed-off run; the SPEF files differ only in their date, and the GDS in its dates and the order of the top cell's elements (runs/release_1_1.rst). Earlier rebuilds did the same for release 1.0 (runs/release_1_0.rst) and for the flow before the decap fill (runs/signoff_clean_rebuild.rst).
+Release 1.2's sign-off run was itself a rebuild: a fresh clone of commit 58be43b, from a build folder that did not exist, ran `make signoff SIGNOFF_ARGS=--record` uninterrupted in 2 h 15 min to `SIGNOFF PASS` (runs/release_1_2.rst). No second build was compared with it byte for byte. For release 1.1, an uninterrupted `make signoff SIGNOFF_ARGS=--record` in a fresh clone of the release commit 36a4467, from a build folder that did not exist, gave `SIGNOFF PASS` with 29 checks passed in 2 h 5 min, and the own scripts, the hand-off views and their read-back passed with all their fault cases in the same command. The synthesis netlist, every checkpoint from the floorplan to `final.odb`, and the final netlists and DEF are byte for byte equal to those of the signed-off run; the SPEF files differ only in their date, and the GDS in its dates and the order of the top cell's elements (runs/release_1_1.rst). Earlier rebuilds did the same for release 1.0 (runs/release_1_0.rst) and for the flow before the decap fill (runs/signoff_clean_rebuild.rst).
 
 ## Open items
 
-- Release 1.2 has no release run and no tag yet. Its sign-off run is the fresh clone's of commit 58be43b above.
 - With the decap fill, sign-off's static analysis carries rail current through cells: it joins every rectangle of a cell's supply pin to one node, and the decap cells, with four to six rectangles a pin and no current of their own, link a row's rail pieces (runs/supply_maps_cell_pins.rst). On release 1.1's layout this put the worst judged rail at 0.531 of the DC limit against 0.317 with fill cells in place of the decap cells. At release 1.2's peak power the worst judged rail is 0.445 (`VSS`), and the worst cell pin shape 0.640 on `VSS`, in the `VSS` pin of the decap cell `FILLER_242_146`, and 0.536 on `VDD`, in the decap cell `FILLER_2_2020` (run of commit 58be43b; 0.835 and 0.635 on the layout of commit ae21bc5). The supply maps report cell pins without judging them, since the specification's limit names straps, vias and pad connections. No analysis without those joins was run, so the true current in these fingers is not known.
 - The `core_clk` tree's latency spreads over 0.79 ns at the slow corner (sign-off `clocks`, skew figure 0.785 ns in the run of commit 58be43b, 0.915 ns on the layout of commit ae21bc5 and 0.75 ns on release 1.1's), within the port-skew limits; the worst setup path keeps 0.013 ns. The decap fill changed no route and no slack, so no further attempt was made. The 867 configuration registers behind the 45 clock gates come on average 0.56 ns after the rest at the tree stage, one gate and its own small tree later. Of eleven changes to the tree stage, one (copies of the gates at their register groups) halved that spread and was taken through the whole flow, but sign-off's skew figure read 0.758 ns, the clock slew doubled and setup missed by 0.236 ns after the ECO rounds' rerouting, so it was reverted (runs/flow_cts_gated_skew.rst).
 - The tree and global-route stage scripts time `trg_data` hold with both corners in one session, which reads about -2.3 ns. `make stage_reports` times those checkpoints one corner a session, as sign-off does, and gives `trg_data` hold +2.0 ns or more everywhere; its only misses there are the chain heads' scan inputs in `func` and `bist` (-1.90 ns at slow), which the second ECO round gates (runs/flow_stage_reports.rst).
