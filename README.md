@@ -10,7 +10,7 @@ The picture is the routed, repaired and filled design of release 1.2 (`make rout
 
 ## Release 1.2
 
-Release 1.2 is laid out anew from its own RTL (commit 58be43b and later). It adds the force command (`COMMAND` bit 4, `ID` 0x534B0002; the interface specification, section Force) and mends the trigger bus. A trigger that came while a frame was on the bus, such as a re-arm's arm word a few words behind the trigger before it, restarted the frame and cut it, and a frame that started 13 core cycles after the one before loaded its first beat over that frame's return to zero, which was then never sampled. A frame now holds the bus 14 core cycles from its first beat, until its return to zero has been sampled, and a later trigger within that time sends no frame while the acquisition still reports it (the interface specification, Trigger bus; runs/trigger_bus_frames.rst, runs/trigger_bus_tail.rst). The testbench's `latency` and `force` runs cover both `trg_clk` phases and a force, and fail on release 1.1's `trg_out`; `make long_bench` runs the time base past 2^23 words, where beat 5 of a frame is not zero, re-arms 13 cycles behind such a frame in both `trg_clk` phases, and fails on the `trg_out` of commit ab9aa9e.
+Release 1.2 is laid out anew from its own RTL (commit 58be43b and later). It adds the force command (`COMMAND` bit 4, `ID` 0x534B0002; the interface specification, section Force) and mends the trigger bus: a frame holds the bus 14 core cycles from its first beat, until its return to zero has been sampled, and a later trigger within that time sends no frame while the acquisition still reports it (the interface specification, Trigger bus; runs/trigger_bus_frames.rst and runs/trigger_bus_tail.rst record the faults and their runs). The testbench's `latency` and `force` runs cover both `trg_clk` phases and a force; `make long_bench` runs the time base past 2^23 words, where beat 5 of a frame is not zero, and re-arms 13 cycles behind such a frame in both `trg_clk` phases.
 
 Sign-off's power now covers the workload's sustained load alone (`[power]` from `peak_start_ns` to `peak_end_ns`), and the workload loads every setup/hold unit, unit 2 included. At that peak the design draws about 92.8 mW against the 63.6 mW averaged over the whole run before, and release 1.2's first layout failed the supply maps at a `VSS` rail end at the east side of the core ring (0.855 of the DC limit). The grid stage now takes the rails off the east ring side, so that the rows near the east pads feed up the via stacks under the TopMetal1 straps (runs/peak_power_grid.rst).
 
