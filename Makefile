@@ -328,15 +328,18 @@ include scripts/checks.mk
 # Long runs of the RTL bench and their bad inputs
 include scripts/long_bench/long_bench.mk
 
+# Cases for the own DRC rule that sign-off runs
+include scripts/own_deck/own_deck.mk
+
 # GDS with seal ring and fill
 include flow/gds.mk
 
-# Landing checks: lock, design, bench and mutants through sign-off, the long bench runs, the flow
+# Landing checks: lock, design, bench and mutants through sign-off, the own DRC rule's cases, the long bench runs, the flow
 # through placement, the floorplan check and its faults, and sign-off's early run
 CI_DIR = build/ci
 .PHONY: ci ci_function ci_early
 
-ci: ci_function long_bench detail_place check_floorplan check_floorplan_cases check_outline_cases ci_early
+ci: ci_function own_deck_cases long_bench detail_place check_floorplan check_floorplan_cases check_outline_cases ci_early
 
 ci_function:
 	signoff lock
@@ -346,7 +349,7 @@ ci_function:
 ci_early: $(FLOW_DIR)/6_detail_place.odb
 	signoff run signoff/skarn_trg.toml --early $(FLOW_DIR)/6_detail_place.odb --out $(CI_DIR)/early
 
-# Sign-off: the flow to GDS, then the sign-off command, the project's own scripts and the hand-off views.
+# Sign-off: the flow to GDS, then the sign-off command, the project's own scripts, the hand-off views and the own DRC rule's cases.
 # Every step runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_ARGS ?=
 .PHONY: signoff own_checks
@@ -361,5 +364,6 @@ signoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	$(MAKE) -j 3 long_bench long_bench_cases || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff_check_cases || status=1; \
+	$(MAKE) own_deck_cases || status=1; \
 	echo "signoff: sign-off command, own scripts and hand-off views finished, status $$status"; \
 	exit $$status

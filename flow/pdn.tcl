@@ -55,9 +55,11 @@ add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core ring, joined to every core supply pad
+# Core ring, joined to every core supply pad. Its two nets run side by side all round the core,
+# 12 um wide, so they stand 5 um apart: the kit's TopMetal2 rule TM2.bR asks 5 um beside a line
+# wider than 5 um over a parallel run of more than 50 um (TM2.b alone asks 2 um).
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 12.0 -spacings 3.0 \
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 12.0 -spacings 5.0 \
     -core_offsets 3.0 -connect_to_pads
 
 # Rails along the rows

@@ -83,3 +83,8 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so that rst_n reaches every flop directly; rst_n is held high while shifting"
+
+# The kit's TopMetal2 rule TM2.bR (5 um beside a line wider than 5 um over a parallel run of
+# more than 50 um), which the kit's deck as sign-off runs it does not report on this layout
+[decks]
+own = ["signoff/rules/tm2_wide_space.drc"]
