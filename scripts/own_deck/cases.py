@@ -63,7 +63,8 @@ def markers(report):
 
 
 def run_case(name, shapes, expected, environment, work):
-    folder = os.path.join(work, name)
+    # Absolute paths: KLayout takes a relative report path from the layout's folder
+    folder = os.path.abspath(os.path.join(work, name))
     os.makedirs(folder, exist_ok=True)
     gds, report, log = (os.path.join(folder, file) for file in ("case.gds", "case.lyrdb", "rule.log"))
     for path in (gds, report):
