@@ -60,13 +60,13 @@ Hand-off views
      - the pinout page, written again from the database
      - ``make handoff`` compares it with the committed page and fails on any difference
 
-``make handoff`` fails when any of the 15 views above is missing or empty, and ends with the read-back ``make handoff_check`` (runs/handoff_readback.rst). Each timing model is written in a session that holds only its own corner's libraries, so the fast model carries the fast corner's delays (``ring_clk`` to ``ring_dout`` 2.03 ns at fast and 5.06 ns at slow, at the first load point, in the models of the sign-off run of commit 58be43b). The models are written from the ``func`` constraints without their board driver (``set_driving_cell``), since the model writer would count that driver's delay into every arc from an input. Your own input slews then apply at the pads. At the slow corner this makes the ``core_clk`` clock-tree arcs shorter than with the driver. They are also written without the forwarded clock ``trg_clk`` and the lines that name it: the model writer took that generated clock as the clock of its own pin and left no arc from ``core_clk``, so that ``trg_data`` read -2.98 ns at the board against +4.71 ns in the netlist. The models now carry the divider's arc from the falling edge of ``core_clk`` to ``trg_clk``; define ``trg_clk`` on the die's pin as the SDC view does. The SDC views keep the driver and the forwarded clock. The fast corner takes the SRAM's fast view at -55 C, the only fast view the kit has, with the standard cells at -40 C. The SDC files resolve the port budgets against the built clock tree.
+``make handoff`` fails when any of the 15 views above is missing or empty, and ends with the read-back ``make handoff_check`` (runs/handoff_readback.rst). Each timing model is written in a session that holds only its own corner's libraries, so the fast model carries the fast corner's delays (``ring_clk`` to ``ring_dout`` 2.01 ns at fast and 5.00 ns at slow, at the first load point, in the models of the sign-off run of commit 93277a3). The models are written from the ``func`` constraints without their board driver (``set_driving_cell``), since the model writer would count that driver's delay into every arc from an input. Your own input slews then apply at the pads. At the slow corner this makes the ``core_clk`` clock-tree arcs shorter than with the driver. They are also written without the forwarded clock ``trg_clk`` and the lines that name it: the model writer took that generated clock as the clock of its own pin and left no arc from ``core_clk``, so that ``trg_data`` read -2.98 ns at the board against +4.71 ns in the netlist. The models now carry the divider's arc from the falling edge of ``core_clk`` to ``trg_clk``; define ``trg_clk`` on the die's pin as the SDC view does. The SDC views keep the driver and the forwarded clock. The fast corner takes the SRAM's fast view at -55 C, the only fast view the kit has, with the standard cells at -40 C. The SDC files resolve the port budgets against the built clock tree.
 
 How far the models can be trusted was measured by the read-back, each corner in sessions of its own, on a board netlist that instantiates the die once, against the netlist with the corner's SPEF, both with the ``func`` SDC view less its board driver:
 
-* The model writer computes every arc at nominal delay: it takes the derate out while it writes. At the board your derate then scales the model's delay arcs but not its setup and hold arcs, which are checks. Each input's setup and hold constraints therefore carry an OCV margin, edge by edge: the slack that the 5% derate takes from that pin in the netlist with the SPEF, measured in the session that writes the model. At slow the margins reach 0.386 ns (``ring_frame`` setup) and 0.260 ns (``din`` hold), at typical 0.230 ns and at fast 0.145 ns (``make handoff`` in the sign-off run of commit 58be43b). Use the models with the SDC's derate. Without it, they read the inputs pessimistic by their margins.
-* With the 5% derate the models give the netlist's input slacks within 0.001 ns at every corner, and the read-back fails beyond 0.05 ns. The clock-to-output arcs are derated at the board without the common-path credit on ``core_clk`` that the netlist gets, so ``trg_data`` reads up to 0.192 ns pessimistic at slow (0.123 ns at typical, 0.085 ns at fast); the read-back fails on an output that reads more than 0.05 ns optimistic. In the netlist at slow, ``din`` keeps 1.52 ns of setup and 1.54 ns of hold, ``ring_frame`` 13.38 ns of setup (``make handoff_check`` in the sign-off run of commit 58be43b).
-* ``rst_n`` is budgeted by a ``set_max_delay -ignore_clock_latency``, which a model arc cannot carry; the model gives it 1.36 ns more slack than the netlist at slow. Reset assertion is asynchronous and its release is synchronized on the die (Power-up and reset).
+* The model writer computes every arc at nominal delay: it takes the derate out while it writes. At the board your derate then scales the model's delay arcs but not its setup and hold arcs, which are checks. Each input's setup and hold constraints therefore carry an OCV margin, edge by edge: the slack that the 5% derate takes from that pin in the netlist with the SPEF, measured in the session that writes the model. At slow the margins reach 0.361 ns (``ring_frame`` setup) and 0.261 ns (``din`` hold), at typical 0.219 ns and at fast 0.139 ns (``make handoff`` in the sign-off run of commit 93277a3). Use the models with the SDC's derate. Without it, they read the inputs pessimistic by their margins.
+* With the 5% derate the models give the netlist's input slacks within 0.001 ns at every corner, and the read-back fails beyond 0.05 ns. The clock-to-output arcs are derated at the board without the common-path credit on ``core_clk`` that the netlist gets, so ``trg_data`` reads up to 0.211 ns pessimistic at slow (0.137 ns at typical, 0.095 ns at fast); the read-back fails on an output that reads more than 0.05 ns optimistic. In the netlist at slow, ``din`` keeps 1.49 ns of setup and 1.54 ns of hold, ``ring_frame`` 13.87 ns of setup (``make handoff_check`` in the sign-off run of commit 93277a3).
+* ``rst_n`` is budgeted by a ``set_max_delay -ignore_clock_latency``, which a model arc cannot carry; the model gives it 1.35 ns more slack than the netlist at slow. Reset assertion is asynchronous and its release is synchronized on the die (Power-up and reset).
 * The models list ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS`` as inputs without arcs, where the LEF has them as supply pins.
 
 Pads
@@ -143,34 +143,34 @@ The memory BIST runs March C- with a solid and a checkerboard background on all 
 Power
 -----
 
-Peak power is that of the sign-off workload's sustained load (``test=workload``, mode ``func``, typical corner, between its ``peak_start_ns`` and ``peak_end_ns`` figures), with every channel toggling each sample, every unit armed and every log written for each word. It is 92.8 mW, of which 11.0 mW is the pads' own and 81.8 mW the core's, 21.9 mW of that in the SRAMs, whose share rests on their Liberty model (sign-off run of commit 58be43b). At 1.2 V the core takes 68.1 mA through the five ``VDD`` pads and back through the five ``VSS`` pads, 13.6 mA a pad on average, and 85.2 mA at 1.25 times peak power, for which the grid is sized. Sign-off's static analysis, with an ideal source at each bond pad, splits that current between the pads as below (``make power_maps``, positions as on the pinout page). Every pad connection meets the core ring, and each core ``VDD`` pad has a strap of its own from its pin to the ring (Power grid in the plan). The east pads lie nearest the logic and take the largest share. The split in silicon, with the pad cells' own resistance, was not analysed.
+Peak power is that of the sign-off workload's sustained load (``test=workload``, mode ``func``, typical corner, between its ``peak_start_ns`` and ``peak_end_ns`` figures), with every channel toggling each sample, every unit armed and every log written for each word. It is 92.8 mW, of which 11.0 mW is the pads' own and 81.8 mW the core's, 21.9 mW of that in the SRAMs, whose share rests on their Liberty model (sign-off run of commit 93277a3). At 1.2 V the core takes 68.2 mA through the five ``VDD`` pads and back through the five ``VSS`` pads, 13.6 mA a pad on average, and 85.2 mA at 1.25 times peak power, for which the grid is sized. Sign-off's static analysis, with an ideal source at each bond pad, splits that current between the pads as below (``make power_maps``, positions as on the pinout page). Every pad connection meets the core ring, and each core ``VDD`` pad has a strap of its own from its pin to the ring (Power grid in the plan). The east pads lie nearest the logic and take the largest share. The split in silicon, with the pad cells' own resistance, was not analysed.
 
 ============== ============ ============
 Pad positions  ``VDD``      ``VSS``
 ============== ============ ============
-east 1 and 2   19.77 mA     21.00 mA
+east 1 and 2   19.78 mA     21.00 mA
 east 12 and 13 10.76 mA     12.65 mA
-north 1 and 2  15.10 mA     14.79 mA
+north 1 and 2  15.12 mA     14.79 mA
 north 5 and 6  9.20 mA      9.27 mA
-north 9 and 10 13.32 mA     10.43 mA
+north 9 and 10 13.31 mA     10.44 mA
 ============== ============ ============
 
-At peak power the worst static drop is 7.57 mV (0.630%) on ``VDD`` and 5.94 mV (0.495%) on ``VSS``, against 1.6% at peak power (2% at 1.25 times). The worst current density at 1.25 times peak power is 0.445 of the technology LEF's DC limit, in a ``VSS`` Metal1 rail at (1,439.80, 635.04) um, against 0.70. That figure covers straps, rings, vias and pad connections, which are what the specification's limit names. The Metal1 rails join the core ring on its west side only, so that the rows near the east pads feed up the grid's via stacks rather than along the rails (runs/peak_power_grid.rst). The Metal1 pin shapes of standard cells are reported but not judged. The worst of them at 1.25 times peak power is 0.640 of the limit on ``VSS`` at (433.22, 1,277.65) um, in the ``VSS`` pin of the decap cell ``FILLER_242_146``, and 0.536 on ``VDD`` at (1,335.61, 373.88) um, in the decap cell ``FILLER_2_2020``. Sign-off's solver joins every rectangle of a cell's supply pin to one node, so the rail current runs through the cells and gathers in such fingers, most of all beside decap cells (runs/supply_maps_cell_pins.rst). The drop maps and current-density maps are in runs/ (ir_vdd.png, ir_vss.png, current_density_vdd.png and current_density_vss.png). The fill holds 52,666 ``sg13g2_decap_8`` and 7,044 ``sg13g2_decap_4`` cells, about 2.0 nF, and the plan estimates about 2.7 nF of decoupling on the die in all. Dynamic drop was not analysed.
+At peak power the worst static drop is 7.59 mV (0.633%) on ``VDD`` and 5.95 mV (0.496%) on ``VSS``, against 1.6% at peak power (2% at 1.25 times). The worst current density at 1.25 times peak power is 0.451 of the technology LEF's DC limit, in a ``VSS`` Metal1 rail at (392.77, 1,277.64) um, against 0.70. That figure covers straps, rings, vias and pad connections, which are what the specification's limit names. The Metal1 rails join the core ring on its west side only, so that the rows near the east pads feed up the grid's via stacks rather than along the rails (runs/peak_power_grid.rst). The Metal1 pin shapes of standard cells are reported but not judged. The worst of them at 1.25 times peak power is 0.686 of the limit on ``VSS`` at (433.15, 1,277.65) um, in the ``VSS`` pin of the decap cell ``FILLER_242_140``, and 0.536 on ``VDD`` at (1,335.61, 373.88) um, in the decap cell ``FILLER_2_2020``. Sign-off's solver joins every rectangle of a cell's supply pin to one node, so the rail current runs through the cells and gathers in such fingers, most of all beside decap cells (runs/supply_maps_cell_pins.rst). The drop maps and current-density maps are in runs/ (ir_vdd.png, ir_vss.png, current_density_vdd.png and current_density_vss.png). The fill holds 52,717 ``sg13g2_decap_8`` and 7,003 ``sg13g2_decap_4`` cells, about 2.0 nF, and the plan estimates about 2.7 nF of decoupling on the die in all. Dynamic drop was not analysed.
 
 Releases
 --------
 
-Read ``ID`` to tell the parts apart: 0x534B0001 for release 1.1, 0x534B0002 for release 1.2. Release 1.2 adds the force command, holds the trigger bus for each frame until its return to zero has been sampled, and sends no frame for a trigger that comes while a frame holds the bus (the interface specification, sections Force and Trigger bus). Its pads, pins, outline and core ring are those of release 1.1, and the pinout page holds for both. Its layout is new, so take every view from its own hand-off.
+Read ``ID`` to tell the parts apart: 0x534B0001 for release 1.1, 0x534B0002 for release 1.2. Release 1.2 adds the force command, holds the trigger bus for each frame until its return to zero has been sampled, and sends no frame for a trigger that comes while a frame holds the bus (the interface specification, sections Force and Trigger bus). Its pads, pins and outline are those of release 1.1, and the pinout page holds for both. Its layout is new, so take every view from its own hand-off. Release 1.2's core ring breaks the kit's rule TM2.bR twice: its ``VDD`` and ``VSS`` sides, 12 um wide on TopMetal2 along the north and south, stand 3 um apart where the rule asks 5 um (runs/drc_tm2_wide_space.rst). The layout of commit 93277a3 draws them 5 um apart, with the same RTL, ``ID``, pads, pins and outline; its outer ring, ``VDD``, lies 2 um further out on each side, within the band between the core and the pads.
 
 Sign-off and open items
 -----------------------
 
-The die is one flat level, so sign-off timing is flat timing. ``signoff`` is run on ``signoff/skarn_trg.toml``. The recorded run on commit 58be43b, release 1.2's layout, in a fresh clone, gives ``SIGNOFF PASS``: setup +0.013 ns in ``func`` and ``bist`` at ``slow_1p08V_125C``, +1.446 ns at typical and +2.160 ns at fast, and +1.816 ns in ``shift`` at slow at the 25 MHz scan clocks; hold +0.159 ns at slow, +0.080 ns at typical and +0.036 ns at ``fast_1p32V_m40C``, the same in every mode. DRC shows no marker and LVS matches 115,286 instances. The figures at the fast corner take the SRAMs' -55 C view. Release 1.1's recorded and release runs are in runs/release_1_1.rst.
+The die is one flat level, so sign-off timing is flat timing. ``signoff`` is run on ``signoff/skarn_trg.toml``. The recorded run on commit 93277a3, from an empty build folder, gives ``SIGNOFF PASS``: setup +0.030 ns in ``func`` and ``bist`` at ``slow_1p08V_125C``, +1.442 ns at typical and +2.155 ns at fast, and +1.699 ns in ``shift`` at slow at the 25 MHz scan clocks; hold +0.156 ns at slow, +0.077 ns at typical and +0.042 ns at ``fast_1p32V_m40C``, the same in every mode. DRC, the kit's deck and the project's own rule for TM2.bR, shows no marker, and LVS matches 115,205 instances. The figures at the fast corner take the SRAMs' -55 C view. Release 1.2's recorded and release runs are in runs/release_1_2.rst, release 1.1's in runs/release_1_1.rst.
 
 Open items, each with its record in runs/:
 
 * The ``core_clk`` tree's latency spreads over 0.79 ns at the slow corner, inside the port-skew limits (runs/flow_cts_gated_skew.rst).
 * Each ECO round routes every signal net again (runs/flow_eco_incremental.rst).
 * Five mutants survive sign-off's draws, each traced as unobservable at the pins (runs/bench_first_pass.rst), and the testbench does not see two variants of the second review's fixes (runs/review_cases.rst).
-* With the decap fill, sign-off's static analysis carries rail current through the decap cells, whose four to six rectangles a supply pin it joins to one node while they draw no current (runs/supply_maps_cell_pins.rst). On release 1.1's layout the worst judged rail read 0.531 of the limit on ``VSS`` against 0.317 with fill cells in their place. No analysis without those joins was run, so the true current in the cell pins' fingers, up to 0.640 of the limit in that analysis (0.835 on the layout of commit ae21bc5), is not known.
-* The Liberty models read ``trg_data`` up to 0.177 ns pessimistic at slow with the derate, since the board gets no common-path credit inside the die (runs/handoff_readback.rst). The read-back does not place the LEF in any assembly, and the GDS is read only by sign-off's ``drc`` and ``lvs`` and, once, by the stricter antenna deck.
+* With the decap fill, sign-off's static analysis carries rail current through the decap cells, whose four to six rectangles a supply pin it joins to one node while they draw no current (runs/supply_maps_cell_pins.rst). On release 1.1's layout the worst judged rail read 0.531 of the limit on ``VSS`` against 0.317 with fill cells in their place. No analysis without those joins was run, so the true current in the cell pins' fingers, up to 0.686 of the limit in that analysis (0.835 on the layout of commit ae21bc5), is not known.
+* The Liberty models read ``trg_data`` up to 0.211 ns pessimistic at slow with the derate, since the board gets no common-path credit inside the die (runs/handoff_readback.rst). The read-back does not place the LEF in any assembly, and the GDS is read only by sign-off's ``drc`` and ``lvs`` and, once, by the stricter antenna deck.

@@ -108,16 +108,16 @@ The north-east corner of the core, C/5 each way, is kept free of cells, routing 
 Power grid
 ----------
 
-Current enters only from the north and east pads. The core ring on TopMetal1 and TopMetal2 joins every core supply pad. The ring's north and south sides are on TopMetal2, with ``VDD`` outside ``VSS``, and so are the pad connections that the grid generator draws there, which it stops 2 um short of the ring. The flow therefore extends each ``VDD`` connection into the ``VDD`` ring and links each ``VSS`` connection on TopMetal1, under the ``VDD`` ring, to the ``VSS`` ring (flow/pad_links.tcl). Each core ``VDD`` pad also gets a strap of its own from its TopMetal2 pin to the ring, 10 to 30 um wide, since the generator draws none under the pad's TopMetal2 obstruction. Without these shapes the north pairs beyond the north-west corner fed the core only along the pad ring. TopMetal2 straps run east to west and TopMetal1 straps north to south over the whole core except the keep-out. Metal5 straps run east to west, dense over the SRAMs, whose Metal4 supply pins they cross, and sparse over the logic, where the compare banks need Metal5 tracks. Metal1 rails follow the rows and join the core ring on its west side only. Joined on the east side too, the rails nearest the east pads would carry their rows' current along Metal1 into the ring, which puts a rail end at 0.855 of the DC limit at 1.25 times peak power, so the grid stage takes those joints off after the generator has drawn them. The west joints stay, because the rows in the channel west of the SRAMs have no ``VDD`` strap of their own (runs/peak_power_grid.rst).
+Current enters only from the north and east pads. The core ring on TopMetal1 and TopMetal2 joins every core supply pad. Each net's ring is 12 um wide, and the two stand 5 um apart, 3 um outside the core: the kit's rule TM2.bR asks 5 um beside a TopMetal2 line wider than 5 um over a parallel run of more than 50 um (runs/drc_tm2_wide_space.rst). The ring's north and south sides are on TopMetal2, with ``VDD`` outside ``VSS``, and so are the pad connections that the grid generator draws there, which it stops 2 um short of the ring. The flow therefore extends each ``VDD`` connection into the ``VDD`` ring and links each ``VSS`` connection on TopMetal1, under the ``VDD`` ring, to the ``VSS`` ring (flow/pad_links.tcl). Each core ``VDD`` pad also gets a strap of its own from its TopMetal2 pin to the ring, 10 to 30 um wide, since the generator draws none under the pad's TopMetal2 obstruction. Without these shapes the north pairs beyond the north-west corner fed the core only along the pad ring. TopMetal2 straps run east to west and TopMetal1 straps north to south over the whole core except the keep-out. Metal5 straps run east to west, dense over the SRAMs, whose Metal4 supply pins they cross, and sparse over the logic, where the compare banks need Metal5 tracks. Metal1 rails follow the rows and join the core ring on its west side only. Joined on the east side too, the rails nearest the east pads would carry their rows' current along Metal1 into the ring, which puts a rail end at 0.855 of the DC limit at 1.25 times peak power, so the grid stage takes those joints off after the generator has drawn them. The west joints stay, because the rows in the channel west of the SRAMs have no ``VDD`` strap of their own (runs/peak_power_grid.rst).
 
 Peak power is that of the workload's sustained load, between the ``peak_start_ns`` and ``peak_end_ns`` figures that the workload prints, and sign-off measures power, drop and the supply maps' currents over that window. The specification allows 2% static drop per rail at 1.25 times peak power, which is 1.6% at the peak itself. It is shared as 0.3% in the pads and ring, 0.8% in the TopMetal mesh and 0.5% in Metal5, the via stacks and the rails. The far point from the supply is the south-west corner, where the input port sits. Every strap, via and pad connection is held under 70% of the technology LEF's DC limit at 1.25 times the peak current. The supply maps (``make power_maps``) hold each of them to that limit from sign-off's per-segment currents, and ``make power_maps_cases`` shows the check failing on eight bad inputs: a strap and the pad connections over the limit, a segment off the grid, a cut line, a missing table, a pin above the supply, and a supply pad without current or with a twentieth of it. A supply pad that carries less than a quarter of the even share (the pads' total over their number) fails the maps, since its connection to the ring is then taken as broken.
 
-The maps report the Metal1 pin shapes of standard cells without judging them, because the specification's limit names straps, vias and pad connections. Sign-off's solver joins every rectangle of a cell's supply pin to one node, so the rail current of a row runs through the cells and gathers in the fingers where two cells' links meet, most of all beside decap cells, which have four to six rectangles per pin and draw no current. In the sign-off run of commit 58be43b, the worst cell pin reads 0.640 of the DC limit at 1.25 times the peak on ``VSS``, in the ``VSS`` pin of the decap cell ``FILLER_242_146`` (``sg13g2_decap_8``, Metal1 at 433.22, 1,277.65 um), and 0.536 on ``VDD``, in the decap cell ``FILLER_2_2020`` (1,335.61, 373.88 um). On the layout of commit ae21bc5 the ``VSS`` figure was 0.835, above the 0.70 bar, which the maps do not apply to cell pins. On release 1.1's layout, with fill cells in place of the decap cells, the worst cell pins fell from 0.738 and 0.611 to 0.336 and 0.390, and the worst judged Metal1 rail from 0.531 to 0.317 (run record "Cell pin shapes in the supply maps").
+The maps report the Metal1 pin shapes of standard cells without judging them, because the specification's limit names straps, vias and pad connections. Sign-off's solver joins every rectangle of a cell's supply pin to one node, so the rail current of a row runs through the cells and gathers in the fingers where two cells' links meet, most of all beside decap cells, which have four to six rectangles per pin and draw no current. In the sign-off run of commit 93277a3, the worst cell pin reads 0.686 of the DC limit at 1.25 times the peak on ``VSS``, in the ``VSS`` pin of the decap cell ``FILLER_242_140`` (``sg13g2_decap_8``, Metal1 at 433.15, 1,277.65 um), and 0.536 on ``VDD``, in the decap cell ``FILLER_2_2020`` (1,335.61, 373.88 um). On the layout of commit ae21bc5 the ``VSS`` figure was 0.835, above the 0.70 bar, which the maps do not apply to cell pins. On release 1.1's layout, with fill cells in place of the decap cells, the worst cell pins fell from 0.738 and 0.611 to 0.336 and 0.390, and the worst judged Metal1 rail from 0.531 to 0.317 (run record "Cell pin shapes in the supply maps").
 
 Decoupling
 ~~~~~~~~~~
 
-At the workload's peak, 92.8 mW, 11.0 mW is the pads' own, so the core grid carries 81.8 mW, 0.50 nC at 1.2 V in each 7.27 ns cycle (0.56 nC if the whole 92.8 mW is counted). The clock tree takes 31.6 mW of it, 0.19 nC drawn at the rising edge (sign-off run of commit 58be43b). The grid and pads deliver the average, and the charge of the fast edges comes first from capacitance on the die. The table estimates that capacitance at the typical corner and 1.2 V. The decap cells, the SRAM's bit cell and fill capacitors and the n-well junction were measured in ngspice with the kit's typical models, and the net capacitance was summed by the timing tool on the typical extraction of release 1.1's signed-off layout (runs/flow_decap.rst gives the deck).
+At the workload's peak, 92.8 mW, 11.0 mW is the pads' own, so the core grid carries 81.8 mW, 0.50 nC at 1.2 V in each 7.27 ns cycle (0.56 nC if the whole 92.8 mW is counted). The clock tree takes 31.6 mW of it, 0.19 nC drawn at the rising edge (sign-off run of commit 93277a3). The grid and pads deliver the average, and the charge of the fast edges comes first from capacitance on the die. The table estimates that capacitance at the typical corner and 1.2 V. The decap cells, the SRAM's bit cell and fill capacitors and the n-well junction were measured in ngspice with the kit's typical models, and the net capacitance was summed by the timing tool on the typical extraction of release 1.1's signed-off layout (runs/flow_decap.rst gives the deck).
 
 ============================================= ============== =========================================================
 Source                                        Capacitance    Basis

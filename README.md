@@ -4,9 +4,13 @@ SKARN-TRG is the 16-channel setup/hold and pattern trigger chip of a mixed-signa
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed, repaired and filled design of release 1.2 (`make routed_image`, the layout of the sign-off run of commit 58be43b): the eight SRAMs along the north edge, the logic below them, and the free north-east keep-out.
+The picture is the routed, repaired and filled design (`make routed_image`, the layout of the sign-off run of commit 93277a3): the eight SRAMs along the north edge, the logic below them, and the free north-east keep-out.
 
-**Status: release 1.2 is signed off and tagged (`v1.2`, commit 87ce852).** The full-size design of release 1.2 is routed, repaired, filled with decap cells, streamed to GDS with seal ring and fill, and the whole sign-off run (`make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit 58be43b with an empty build folder, 2026-12-26) gives `SIGNOFF PASS` with 28 checks passed, the die-area goal of the frozen outline among them, and 6 not applicable (lock has no workspace outside the project's checkout, frozen, rebuilt, levels and faults have nothing to judge, and record had just been written). The project's own scripts and their fault cases pass (gate-level scan, reset and BIST, the layout check and the supply maps), and the hand-off views are written and read back with their 9 fault cases, in the same command, which took 2 h 15 min with the flow. The long bench run and its two fault cases pass on the same RTL (runs/trigger_bus_tail.rst). Nothing stands in signoff/pending.
+**Status: the layout of commit 93277a3 is signed off; the last tagged release is 1.2 (`v1.2`, commit 87ce852), whose layout has the known issue below.** The full-size design is routed, repaired, filled with decap cells, streamed to GDS with seal ring and fill, and the whole sign-off run (`make final gds` from an empty build folder, then `make signoff SIGNOFF_ARGS=--record`, 2026-12-27) gives `SIGNOFF PASS` with 29 checks passed, the lock and the die-area goal of the frozen outline among them, and 5 not applicable (frozen, rebuilt, levels and faults have nothing to judge, and record had just been written). Its `drc` runs the kit's deck and the project's own TopMetal2 rule (Known issues). The project's own scripts and their fault cases pass (gate-level scan, reset and BIST, the layout check and the supply maps), the long bench run and its two fault cases pass, and the hand-off views are written and read back with their 9 fault cases, in the same command. The own rule's cases failed there on a path fault of their script, and pass since commit c5bade6 (runs/drc_tm2_wide_space.rst). Nothing stands in signoff/pending.
+
+## Known issues
+
+- Release 1.2 as tagged (`v1.2`, commit 87ce852): `skarn_trg:drc:rule/TM2.bR`, 2 of 'Min. space beside a line wider than 5.0 um, over a run of more than 50.0 um, is 5.0 um' at (1058.40, 346.38) and (1058.40, 1770.42). The core ring's `VDD` and `VSS` sides, 12 um wide on TopMetal2 along the north and south, stand 3 um apart where the kit's rule TM2.bR asks 5 um. Release 1.2's sign-off did not show it: the kit's deck runs TM2.bR but finds no gap between two wide lines (runs/drc_tm2_wide_space.rst). The layout of commit 93277a3 and later draws the ring 5 um apart, and sign-off now runs TM2.bR as an own rule (signoff/rules/tm2_wide_space.drc, item `own/tm2_wide_space`), which finds no marker there and both markers on release 1.2's ring spacing. The RTL and the pads are unchanged, so `ID` reads 0x534B0002 on both.
 
 ## Release 1.2
 
@@ -18,7 +22,7 @@ The force command was first built as a functional ECO on release 1.1's routed da
 
 Also since release 1.1, the hand-off's timing models carry the OCV of the inputs' checks. The model writer computes every arc at nominal delay, and a board's derate scales only delay arcs, so the inputs' setup and hold read up to 0.371 ns optimistic at slow. `make handoff` adds to each input's setup and hold constraints, edge by edge, the slack that the 5% derate takes from that pin in the netlist with the SPEF, and the read-back fails an input beyond 0.05 ns either way, or an output more than 0.05 ns optimistic (runs/handoff_readback.rst). A stricter copy of the kit's antenna deck, which credits only a diode on a gate's own net, found no marker in release 1.1's hand-off GDS and 342 once its antenna diodes were deleted (runs/antenna_strict_deck.rst).
 
-Release 1.2 is commit 87ce852, tagged `v1.2`. Its sign-off run above is a fresh clone's, of commit 58be43b, whose flow inputs are those of the release commit. The release commit then took that build, found every stage up to date, and `make signoff SIGNOFF_ARGS=--release` gave `SIGNOFF PASS` with 30 checks passed, the lock, the die goal and the recorded figures among them, and every own script, the long bench run, the hand-off views and all fault cases passed; `.ci/run` on a fresh clone of the release commit ran to its last step without an error in about 16 minutes (runs/release_1_2.rst).
+Release 1.2 is commit 87ce852, tagged `v1.2`. Its recorded sign-off run was a fresh clone's, of commit 58be43b, whose flow inputs are those of the release commit: `SIGNOFF PASS` with 28 checks passed in 2 h 15 min with the flow, setup +0.013 ns at slow and hold +0.036 ns at fast. The release commit then took that build, found every stage up to date, and `make signoff SIGNOFF_ARGS=--release` gave `SIGNOFF PASS` with 30 checks passed, the lock, the die goal and the recorded figures among them, and every own script, the long bench run, the hand-off views and all fault cases passed; `.ci/run` on a fresh clone of the release commit ran to its last step without an error in about 16 minutes (runs/release_1_2.rst).
 
 ## Release 1.1
 
@@ -43,25 +47,25 @@ Open, with figure and reason (see Open items): the `core_clk` spread of 0.75 ns 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 137.5 MHz (7.2727 ns) at 1.08 V, 125 C, 5% OCV | +0.013 ns in `func` and `bist`; typ +1.446, fast +2.160; `shift` at 25 MHz +1.816 | sign-off, commit 58be43b |
-| Hold | not negative at every corner | worst +0.036 ns (fast), +0.080 (typ), +0.159 (slow), every mode | sign-off, commit 58be43b |
-| Slew, capacitance, fanout | the Liberty limits, SRAM inputs included | 0 pins over in every mode and corner | sign-off `electrical`, commit 58be43b |
-| Clock pins | slew at most 150 ps at typ | worst 49.9 ps | sign-off `clocks`, commit 58be43b |
-| Placed setup | within about 5% of the period (-0.36 ns) | -0.077 ns, TNS -0.528 ns, `func` and `bist` | `make reports`, commit 58be43b |
-| Cells | about 31,000 planned (`SH_UNITS` = 3) | 27,944 logic cells, 35,948 with buffers, pads and SRAMs (synthesis); 37,018 placed at the end | sign-off `size`, `placement`, commit 58be43b |
-| Trigger latency | at most 12 core cycles | 8 in every frame sent | sign-off `bench`, commit 58be43b |
-| Throughput | at most 1.0 core cycle per word | 1.0 | sign-off `bench`, commit 58be43b |
-| Utilization | 53% of the core at the final layout | 53.5% (639,719 um2 of cells, 395,908 um2 of SRAM, core 1,391.04 um square; fill and decap left out) | sign-off `placement`, commit 58be43b |
-| Die | at most 4,481,000 um2, the outline frozen at the RTL freeze | 2,116.80 um square, 4,480,842 um2 | sign-off `goals`, commit 58be43b |
-| Static IR drop | 1.6% per rail at peak power, the workload's sustained load | VDD 0.631%, VSS 0.495% at 92.8 mW | sign-off `ir`, `power`, commit 58be43b |
-| Current density | under 70% of the DC limit at 1.25 times peak power, in straps, vias and pad connections | worst 0.445 of the limit (VSS Metal1 rail), 0 of 729,848 judged segments and vias over 0.70 (374,391 VDD, 355,457 VSS); every core pad 9.2 mA or more. Cell pin shapes are not judged: worst 0.640 (VSS pin of the decap cell `FILLER_242_146`) and 0.536 (VDD), Metal1 fingers where the solver carries rail current through cells (runs/supply_maps_cell_pins.rst) | `make power_maps` on that run |
-| Decoupling | none in the specification; estimated against 0.50 nC a cycle at the peak | about 2.7 nF on the die, 2.0 nF of it in 59,710 decap cells of the fill | doc/plan.rst (Power grid), runs/flow_decap.rst |
-| DRC, LVS | no marker, no fault | 0 markers (863 rules with density), LVS clean on 115,286 instances | sign-off `drc`, `lvs`, commit 58be43b |
-| Density | the kit's density rules | pass | sign-off `drc` (its density deck), commit 58be43b |
+| Core clock, setup | 137.5 MHz (7.2727 ns) at 1.08 V, 125 C, 5% OCV | +0.030 ns in `func` and `bist`; typ +1.442, fast +2.155; `shift` at 25 MHz +1.699 | sign-off, commit 93277a3 |
+| Hold | not negative at every corner | worst +0.042 ns (fast), +0.077 (typ), +0.156 (slow), every mode | sign-off, commit 93277a3 |
+| Slew, capacitance, fanout | the Liberty limits, SRAM inputs included | 0 pins over in every mode and corner | sign-off `electrical`, commit 93277a3 |
+| Clock pins | slew at most 150 ps at typ | worst 46.9 ps | sign-off `clocks`, commit 93277a3 |
+| Placed setup | within about 5% of the period (-0.36 ns) | -0.077 ns, TNS -0.528 ns, `func` and `bist` | `make reports`, commit 93277a3 |
+| Cells | about 31,000 planned (`SH_UNITS` = 3) | 27,944 logic cells, 35,948 with buffers, pads and SRAMs (synthesis); 36,977 placed at the end | sign-off `size`, `placement`, commit 93277a3 |
+| Trigger latency | at most 12 core cycles | 8 in every frame sent | sign-off `bench`, commit 93277a3 |
+| Throughput | at most 1.0 core cycle per word | 1.0 | sign-off `bench`, commit 93277a3 |
+| Utilization | 53% of the core at the final layout | 53.5% (639,512 um2 of cells, 395,908 um2 of SRAM, core 1,391.04 um square; fill and decap left out) | sign-off `placement`, commit 93277a3 |
+| Die | at most 4,481,000 um2, the outline frozen at the RTL freeze | 2,116.80 um square, 4,480,842 um2 | sign-off `goals`, commit 93277a3 |
+| Static IR drop | 1.6% per rail at peak power, the workload's sustained load | VDD 0.633%, VSS 0.496% at 92.8 mW | sign-off `ir`, `power`, commit 93277a3 |
+| Current density | under 70% of the DC limit at 1.25 times peak power, in straps, vias and pad connections | worst 0.451 of the limit (VSS Metal1 rail), 0 of 730,414 judged segments and vias over 0.70 (374,403 VDD, 356,011 VSS); every core pad 9.2 mA or more. Cell pin shapes are not judged: worst 0.686 (VSS pin of the decap cell `FILLER_242_140`) and 0.536 (VDD), Metal1 fingers where the solver carries rail current through cells (runs/supply_maps_cell_pins.rst) | `make power_maps` on that run |
+| Decoupling | none in the specification; estimated against 0.50 nC a cycle at the peak | about 2.7 nF on the die, 2.0 nF of it in 59,720 decap cells of the fill | doc/plan.rst (Power grid), runs/flow_decap.rst |
+| DRC, LVS | no marker, no fault | 0 markers (863 rules of the kit's deck with density, and the own TM2.bR rule), LVS clean on 115,205 instances | sign-off `drc`, `lvs`, commit 93277a3 |
+| Density | the kit's density rules | pass | sign-off `drc` (its density deck), commit 93277a3 |
 | Routing | no violation, signals on Metal1 to Metal5 | 0 violations, 0 antenna nets | sign-off `routing`, `antenna`, `make check_layout` |
-| Gate-level scan, reset, BIST | every chain, no unknown control output, BIST pass and fail | pass: 9 chains (4,730 scan flops), reset clean, BIST_RESULT 0 and 0x20 with a stuck bit in log 5 | `make gls`, netlist of commit 58be43b |
-| Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, commit 58be43b |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 85% (28 of 30, 17 of 20 caught; survivors listed by sign-off) | sign-off `mutants`, commit 58be43b |
+| Gate-level scan, reset, BIST | every chain, no unknown control output, BIST pass and fail | pass: 9 chains (4,730 scan flops), reset clean, BIST_RESULT 0 and 0x20 with a stuck bit in log 5 | `make gls`, netlist of commit 93277a3 |
+| Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, commit 93277a3 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 85% (28 of 30, 17 of 20 caught; survivors listed by sign-off) | sign-off `mutants`, commit 93277a3 |
 
 Figures of runs are in runs/runs.csv, with a record for each run that decided something. The sign-off figures are in runs/signoff.csv. The flow's own routed reports (`make eco_reports`) extract the wires as sign-off does and give the same slacks.
 
@@ -71,7 +75,7 @@ You need the installed tools: Yosys (with read_slang), OpenROAD, Verilator, Icar
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, testbench, coverage and mutants through `signoff`, the long bench run, the flow through detailed placement, `signoff --early` on the placed design, and the floorplan check with its fault cases |
+| `make ci` | the test command: lock, design, testbench, coverage and mutants through `signoff`, the own DRC rule's cases, the long bench run, the flow through detailed placement, `signoff --early` on the placed design, and the floorplan check with its fault cases |
 | `make check_outline_cases` | the floorplan stage on two netlists that no longer fit the frozen outline, each of which must stop it |
 | `make place` | synthesis, floorplan, scan, power grid and placement of the full design |
 | `make final` | the flow to the routed, repaired database `build/flow/final.odb` with its DEF and netlists |
@@ -80,9 +84,9 @@ You need the installed tools: Yosys (with read_slang), OpenROAD, Verilator, Icar
 | `make handoff` | the hand-off views in build/handoff/: GDS, LEF, a Liberty model and SPEF for each corner, netlists, DEF and the SDC of each mode, and the pinout page compared with doc/pinout.rst; then their read-back, `make handoff_check` |
 | `make pinout` | doc/pinout.rst, every pad's cell, side, position and bond-pad centre, from the routed database |
 | `make long_bench` | the testbench's long run `frame_tail` (84 ms simulated, about 4 minutes), built with Verilator outside sign-off, whose bench runs must stay under 40 seconds together |
-| `make signoff` | every stage to GDS, the whole sign-off run, the project's own scripts below, the long bench run and the hand-off views |
+| `make signoff` | every stage to GDS, the whole sign-off run, the project's own scripts below, the long bench run, the hand-off views and the own DRC rule's cases |
 
-The project's own scripts cover what sign-off leaves to the project: `make gls` (gate-level scan shift through every chain, four-state reset in Icarus, BIST passing and failing on an injected fault), `make check_layout` (utilization, keep-out, pads and pins, macro orientation, chains and routing layers on the routed design), `make power_maps` (IR drop and current density of VDD and VSS from sign-off's per-segment currents, at 1.25 times the current of the workload's sustained peak against 70% of the technology LEF's DC limit), and `make handoff_check` (the hand-off views read back: the Liberty models timed on a board netlist against the netlist with the SPEF at each corner, the SDC and SPEF views read without a message, the two netlists and the DEF compared instance by instance and net by net, and the LEF's pins against the DEF and the bond pads). The long bench run (`make long_bench`) is the sign-off testbench's own run `frame_tail`, too long for sign-off's bench. Each has fault cases that must fail (`make gls_cases`, `make check_floorplan_cases`, `make check_layout_cases`, `make power_maps_cases`, `make handoff_check_cases`, `make long_bench_cases`), kept in tests/cases. The density rules are left to sign-off, which runs the kit's density deck in `drc`.
+The project's own scripts cover what sign-off leaves to the project: `make gls` (gate-level scan shift through every chain, four-state reset in Icarus, BIST passing and failing on an injected fault), `make check_layout` (utilization, keep-out, pads and pins, macro orientation, chains and routing layers on the routed design), `make power_maps` (IR drop and current density of VDD and VSS from sign-off's per-segment currents, at 1.25 times the current of the workload's sustained peak against 70% of the technology LEF's DC limit), and `make handoff_check` (the hand-off views read back: the Liberty models timed on a board netlist against the netlist with the SPEF at each corner, the SDC and SPEF views read without a message, the two netlists and the DEF compared instance by instance and net by net, and the LEF's pins against the DEF and the bond pads). The long bench run (`make long_bench`) is the sign-off testbench's own run `frame_tail`, too long for sign-off's bench. Each has fault cases that must fail (`make gls_cases`, `make check_floorplan_cases`, `make check_layout_cases`, `make power_maps_cases`, `make handoff_check_cases`, `make long_bench_cases`), kept in tests/cases. The density rules are left to sign-off, which runs the kit's density deck in `drc`. The kit's rule TM2.bR, which the kit's deck runs but which finds no gap between two wide lines there, stands in as an own rule, signoff/rules/tm2_wide_space.drc, that sign-off runs in `drc` (`[decks] own`); `make own_deck_cases` holds it to the kit's rule on 14 small layouts, two wide lines too close among them (runs/drc_tm2_wide_space.rst).
 
 The chip is one flat level, so sign-off timing is flat timing.
 
@@ -101,12 +105,12 @@ The RTL is frozen at commit 697eafe. Coverage runs in CI from the freeze on. Any
 
 ## Rebuild
 
-Release 1.2's sign-off run was itself a rebuild: a fresh clone of commit 58be43b, from a build folder that did not exist, ran `make signoff SIGNOFF_ARGS=--record` uninterrupted in 2 h 15 min to `SIGNOFF PASS` (runs/release_1_2.rst). No second build was compared with it byte for byte. For release 1.1, an uninterrupted `make signoff SIGNOFF_ARGS=--record` in a fresh clone of the release commit 36a4467, from a build folder that did not exist, gave `SIGNOFF PASS` with 29 checks passed in 2 h 5 min, and the own scripts, the hand-off views and their read-back passed with all their fault cases in the same command. The synthesis netlist, every checkpoint from the floorplan to `final.odb`, and the final netlists and DEF are byte for byte equal to those of the signed-off run; the SPEF files differ only in their date, and the GDS in its dates and the order of the top cell's elements (runs/release_1_1.rst). Earlier rebuilds did the same for release 1.0 (runs/release_1_0.rst) and for the flow before the decap fill (runs/signoff_clean_rebuild.rst).
+The layout of commit 93277a3 was built in the working checkout from a build folder that did not exist (`make final gds`, then `make signoff SIGNOFF_ARGS=--record`); no fresh clone and no second build were compared with it byte for byte (runs/drc_tm2_wide_space.rst). Release 1.2's sign-off run was itself a rebuild: a fresh clone of commit 58be43b, from a build folder that did not exist, ran `make signoff SIGNOFF_ARGS=--record` uninterrupted in 2 h 15 min to `SIGNOFF PASS` (runs/release_1_2.rst). No second build was compared with it byte for byte. For release 1.1, an uninterrupted `make signoff SIGNOFF_ARGS=--record` in a fresh clone of the release commit 36a4467, from a build folder that did not exist, gave `SIGNOFF PASS` with 29 checks passed in 2 h 5 min, and the own scripts, the hand-off views and their read-back passed with all their fault cases in the same command. The synthesis netlist, every checkpoint from the floorplan to `final.odb`, and the final netlists and DEF are byte for byte equal to those of the signed-off run; the SPEF files differ only in their date, and the GDS in its dates and the order of the top cell's elements (runs/release_1_1.rst). Earlier rebuilds did the same for release 1.0 (runs/release_1_0.rst) and for the flow before the decap fill (runs/signoff_clean_rebuild.rst).
 
 ## Open items
 
-- With the decap fill, sign-off's static analysis carries rail current through cells: it joins every rectangle of a cell's supply pin to one node, and the decap cells, with four to six rectangles a pin and no current of their own, link a row's rail pieces (runs/supply_maps_cell_pins.rst). On release 1.1's layout this put the worst judged rail at 0.531 of the DC limit against 0.317 with fill cells in place of the decap cells. At release 1.2's peak power the worst judged rail is 0.445 (`VSS`), and the worst cell pin shape 0.640 on `VSS`, in the `VSS` pin of the decap cell `FILLER_242_146`, and 0.536 on `VDD`, in the decap cell `FILLER_2_2020` (run of commit 58be43b; 0.835 and 0.635 on the layout of commit ae21bc5). The supply maps report cell pins without judging them, since the specification's limit names straps, vias and pad connections. No analysis without those joins was run, so the true current in these fingers is not known.
-- The `core_clk` tree's latency spreads over 0.79 ns at the slow corner (sign-off `clocks`, skew figure 0.785 ns in the run of commit 58be43b, 0.915 ns on the layout of commit ae21bc5 and 0.75 ns on release 1.1's), within the port-skew limits; the worst setup path keeps 0.013 ns. The decap fill changed no route and no slack, so no further attempt was made. The 867 configuration registers behind the 45 clock gates come on average 0.56 ns after the rest at the tree stage, one gate and its own small tree later. Of eleven changes to the tree stage, one (copies of the gates at their register groups) halved that spread and was taken through the whole flow, but sign-off's skew figure read 0.758 ns, the clock slew doubled and setup missed by 0.236 ns after the ECO rounds' rerouting, so it was reverted (runs/flow_cts_gated_skew.rst).
+- With the decap fill, sign-off's static analysis carries rail current through cells: it joins every rectangle of a cell's supply pin to one node, and the decap cells, with four to six rectangles a pin and no current of their own, link a row's rail pieces (runs/supply_maps_cell_pins.rst). On release 1.1's layout this put the worst judged rail at 0.531 of the DC limit against 0.317 with fill cells in place of the decap cells. At peak power the worst judged rail is 0.451 (`VSS`), and the worst cell pin shape 0.686 on `VSS`, in the `VSS` pin of the decap cell `FILLER_242_140`, and 0.536 on `VDD`, in the decap cell `FILLER_2_2020` (run of commit 93277a3; 0.640 and 0.536 on release 1.2's layout, 0.835 and 0.635 on the layout of commit ae21bc5). The supply maps report cell pins without judging them, since the specification's limit names straps, vias and pad connections. No analysis without those joins was run, so the true current in these fingers is not known.
+- The `core_clk` tree's latency spreads over 0.79 ns at the slow corner (sign-off `clocks`, skew figure 0.784 ns in the run of commit 93277a3, 0.785 ns on release 1.2's layout, 0.915 ns on the layout of commit ae21bc5 and 0.75 ns on release 1.1's), within the port-skew limits; the worst setup path keeps 0.030 ns. The decap fill changed no route and no slack, so no further attempt was made. The 867 configuration registers behind the 45 clock gates come on average 0.56 ns after the rest at the tree stage, one gate and its own small tree later. Of eleven changes to the tree stage, one (copies of the gates at their register groups) halved that spread and was taken through the whole flow, but sign-off's skew figure read 0.758 ns, the clock slew doubled and setup missed by 0.236 ns after the ECO rounds' rerouting, so it was reverted (runs/flow_cts_gated_skew.rst).
 - The tree and global-route stage scripts time `trg_data` hold with both corners in one session, which reads about -2.3 ns. `make stage_reports` times those checkpoints one corner a session, as sign-off does, and gives `trg_data` hold +2.0 ns or more everywhere; its only misses there are the chain heads' scan inputs in `func` and `bist` (-1.90 ns at slow), which the second ECO round gates (runs/flow_stage_reports.rst).
 - The ECO stages take up every signal wire and route the whole design again. The first tries failed in the resizer on the routed database (runs/flow_closure.rst); a later try that kept the wires and loaded the stored guides repaired as the stage does, but the detailed router stopped on pins without access point (DRT-1231), on nets it had kept and again on nets taken up for it, in each of nine attempts (runs/flow_eco_incremental.rst). Each round therefore changes the routes of nets that it did not touch; the second round absorbs that here.
 - Five mutants survive in sign-off's draws (commits 298f04c and 68d03ed): the BIST guard count running two cycles longer (rtl/mbist.sv), the test-mode reset bypass stuck off on recognizer 0 (rtl/rst_ctrl.sv), the command word loaded while the ring is idle (rtl/cfg_regs.sv), a log address changed while its memory is disabled (rtl/edge_log.sv), and recognizer 3's stage valid flag without reset (rtl/word_rec.sv). Each was traced through the RTL and changes nothing that the pins and registers can show under the specification: the BIST duration is not specified, the bypass differs only in the two cycles after a test-mode reset release, before any word can reach the recognizer, the command word is loaded again in the cycle the command is taken, the address is loaded again in every cycle that enables the memory, and the flag loads 0 from its idle input while the core clock runs in reset. No test can catch them, so they stay listed (runs/bench_first_pass.rst).
