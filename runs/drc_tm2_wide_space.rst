@@ -52,7 +52,16 @@ Commit 93277a3, ``make final gds`` from an empty build folder in the working che
    PASS  drc          4 of 4 items passed, 1955 s
    SIGNOFF PASS skarn_trg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-``drc`` ran the kit's 863 rules with density, and the own rule: ``tm2_wide_space: 211 TopMetal2 polygons, 186 wide, 0 markers``. ``record`` wrote the figures now in runs/signoff.csv. The own scripts and their cases, the long bench run (283 s) and its 2 cases, the 15 hand-off views, their read-back and 9 cases passed in the same command. ``own_deck_cases`` failed there on every case (``the rule wrote no report``): with the relative work folder, KLayout saved the report under the layout's folder. Commit c5bade6 gives the cases absolute paths; ``make own_deck_cases`` then passed all 14, and a second ``make signoff`` on the same build, without ``--record``, is recorded in runs/runs.csv.
+``drc`` ran the kit's 863 rules with density, and the own rule: ``tm2_wide_space: 211 TopMetal2 polygons, 186 wide, 0 markers``. ``record`` wrote the figures now in runs/signoff.csv. The own scripts and their cases, the long bench run (283 s) and its 2 cases, the 15 hand-off views, their read-back and 9 cases passed in the same command. ``own_deck_cases`` failed there on every case (``the rule wrote no report``): with the relative work folder, KLayout saved the report under the layout's folder. Commit c5bade6 gives the cases absolute paths; ``make own_deck_cases`` then passed all 14. A second ``make signoff`` on the same build at that commit, without ``--record``, ran from 07:37 to 08:38 UTC and ended with status 0:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS skarn_trg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   own_deck_cases: PASS, all 14 cases as the kit's rule gives
+   signoff: sign-off command, own scripts and hand-off views finished, status 0
+
+``.ci/run`` on a fresh clone of commit cac8390, with an empty ``HOME``, ran to its last step without an error in 20 min (``own_deck_cases: PASS, all 14 cases``), beside the second sign-off run.
 
 The placed design is that of commit 58be43b: ``make reports`` gives the same placed setup, -0.077 ns and TNS -0.528 ns. From the clock tree on the layout differs: 36,977 cells placed at the end against 37,018.
 

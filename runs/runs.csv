@@ -75,3 +75,4 @@ signoff_9,2026-12-26,58be43b,3,signoff,0.013,0.000,0.036,0,0,639719,53.5,"runs/t
 release_1_2,2026-12-26,87ce852,3,signoff --release,0.013,0.000,0.036,0,0,639719,53.5,"runs/release_1_2.rst: the fresh clone's build of 58be43b taken by the release commit, every stage up to date; make signoff --release: SIGNOFF PASS, 30 checks (lock, goals, record); own scripts, long bench, hand-off views and all cases pass; .ci/run on a fresh clone without an error in about 16 min"
 tm2_ring_probe,2026-12-27,93277a3,3,grid stage with the old ring spacing,,,,,2,,,"runs/drc_tm2_wide_space.rst: power-grid stage with -spacings 3.0 on this build's 3_scan_replace.odb, streamed without its unplaced cells; signoff --only drc: kit's deck 0 TM2.bR items, own rule 2 at (1058.40, 346.38) and (1058.40, 1770.42); with -spacings 5.0 the own rule gives 0"
 signoff_10,2026-12-27,93277a3,3,signoff,0.030,0.000,0.042,0,0,639512,53.5,"runs/drc_tm2_wide_space.rst: core ring 5 um apart; empty build folder in the working checkout, make final gds in 1 h 23 min, then make signoff --record: SIGNOFF PASS, 29 checks (lock included), own TM2.bR rule 0 markers; 92.8 mW, drop 0.633% and 0.496%, worst judged rail 0.451, cell pin 0.686 not judged; skew 0.784 ns; LVS 115,205 instances; own scripts, long bench, hand-off views and their cases pass; own_deck_cases failed on relative paths (status 1), mended in c5bade6"
+signoff_10b,2026-12-27,c5bade6,3,signoff,0.030,0.000,0.042,0,0,639512,53.5,"runs/drc_tm2_wide_space.rst: the same build, make signoff without --record (07:37 to 08:38 UTC): SIGNOFF PASS, 30 checks, record 20 of 20 figures equal to runs/signoff.csv; own scripts, long bench (243 s), hand-off views, their cases and the own DRC rule's 14 cases pass, status 0"

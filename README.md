@@ -6,7 +6,7 @@ SKARN-TRG is the 16-channel setup/hold and pattern trigger chip of a mixed-signa
 
 The picture is the routed, repaired and filled design (`make routed_image`, the layout of the sign-off run of commit 93277a3): the eight SRAMs along the north edge, the logic below them, and the free north-east keep-out.
 
-**Status: the layout of commit 93277a3 is signed off; the last tagged release is 1.2 (`v1.2`, commit 87ce852), whose layout has the known issue below.** The full-size design is routed, repaired, filled with decap cells, streamed to GDS with seal ring and fill, and the whole sign-off run (`make final gds` from an empty build folder, then `make signoff SIGNOFF_ARGS=--record`, 2026-12-27) gives `SIGNOFF PASS` with 29 checks passed, the lock and the die-area goal of the frozen outline among them, and 5 not applicable (frozen, rebuilt, levels and faults have nothing to judge, and record had just been written). Its `drc` runs the kit's deck and the project's own TopMetal2 rule (Known issues). The project's own scripts and their fault cases pass (gate-level scan, reset and BIST, the layout check and the supply maps), the long bench run and its two fault cases pass, and the hand-off views are written and read back with their 9 fault cases, in the same command. The own rule's cases failed there on a path fault of their script, and pass since commit c5bade6 (runs/drc_tm2_wide_space.rst). Nothing stands in signoff/pending.
+**Status: the layout of commit 93277a3 is signed off; the last tagged release is 1.2 (`v1.2`, commit 87ce852), whose layout has the known issue below.** The full-size design is routed, repaired, filled with decap cells, streamed to GDS with seal ring and fill, and the whole sign-off run (`make final gds` from an empty build folder, then `make signoff SIGNOFF_ARGS=--record`, 2026-12-27) gives `SIGNOFF PASS` with 29 checks passed, the lock and the die-area goal of the frozen outline among them, and 5 not applicable (frozen, rebuilt, levels and faults have nothing to judge, and record had just been written). Its `drc` runs the kit's deck and the project's own TopMetal2 rule (Known issues). The project's own scripts and their fault cases pass (gate-level scan, reset and BIST, the layout check and the supply maps), the long bench run and its two fault cases pass, and the hand-off views are written and read back with their 9 fault cases, in the same command. The own rule's cases failed there on a path fault of their script; after its mend (commit c5bade6) a second `make signoff` on the same build gave `SIGNOFF PASS` with 30 checks passed, the recorded figures among them, and every own script, hand-off view and case passed, status 0 (runs/drc_tm2_wide_space.rst). Nothing stands in signoff/pending.
 
 ## Known issues
 
