@@ -115,4 +115,5 @@ The layout of commit 93277a3 was built in the working checkout from a build fold
 - The ECO stages take up every signal wire and route the whole design again. The first tries failed in the resizer on the routed database (runs/flow_closure.rst); a later try that kept the wires and loaded the stored guides repaired as the stage does, but the detailed router stopped on pins without access point (DRT-1231), on nets it had kept and again on nets taken up for it, in each of nine attempts (runs/flow_eco_incremental.rst). Each round therefore changes the routes of nets that it did not touch; the second round absorbs that here.
 - Five mutants survive in sign-off's draws (commits 298f04c and 68d03ed): the BIST guard count running two cycles longer (rtl/mbist.sv), the test-mode reset bypass stuck off on recognizer 0 (rtl/rst_ctrl.sv), the command word loaded while the ring is idle (rtl/cfg_regs.sv), a log address changed while its memory is disabled (rtl/edge_log.sv), and recognizer 3's stage valid flag without reset (rtl/word_rec.sv). Each was traced through the RTL and changes nothing that the pins and registers can show under the specification: the BIST duration is not specified, the bypass differs only in the two cycles after a test-mode reset release, before any word can reach the recognizer, the command word is loaded again in the cycle the command is taken, the address is loaded again in every cycle that enables the memory, and the flag loads 0 from its idle input while the core clock runs in reset. No test can catch them, so they stay listed (runs/bench_first_pass.rst).
 - The testbench does not see two variants of the second review's fixes (runs/review_cases.rst). A FIFO read side that closes one core cycle late after a soft reset takes one more word in mid-traffic, within the bench's allowance, because the specification does not fix the core cycle in which a ring write takes effect. Priming by the reset term alone cannot be seen, since the first word after every reset carries the gap bit and primes by that path.
+- The kit's deck writes its other wide-line spacing rules, M1.e, M1.f, Mn.e and Mn.f on Metal1 to Metal5, in the same shielded form as TM2.bR, so they too find no gap between two wide lines. A probe with transparent checks of those ten rules, with the kit's values, found no marker on the layout of commit 93277a3 (runs/drc_tm2_wide_space.rst). Sign-off's own rule covers TM2.bR alone, so such a gap on Metal1 to Metal5 in a later layout would go unseen.
 - Timing-driven global placement stays off: tried again on the frozen netlist, it aborted in the timing engine's required-time search (runs/flow_timing_driven_place.rst).
